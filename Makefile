@@ -21,10 +21,10 @@ PLACE_CORNERS := slow
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all kit synth floorplan place grt early check-floorplan FORCE
+.PHONY: all kit synth floorplan place first-grt cts grt route finish early check-floorplan FORCE
 .DEFAULT_GOAL := all
 
-all: grt early check-floorplan
+all: finish early check-floorplan
 
 # ==============================================================================
 # Stage inputs
@@ -34,6 +34,7 @@ all: grt early check-floorplan
 # file is rewritten only then, and the stage stamp depends on it.
 
 FLOW_COMMON = flow/config.mk constraints/cpmd_func.sdc
+FLOW_ROUTE  = flow/config_route.mk
 KIT_OUTPUTS = build/kit/kit.mk build/kit/*.tcl build/kit/sram/*
 
 kit_inputs       = $(sort $(wildcard kit/*))
@@ -46,8 +47,14 @@ gp_inputs        = $(FLOW_COMMON) flow/place_pre.tcl flow/place_post.tcl flow/pa
                    flow/capture_registers.tcl flow/scan_stitch.tcl \
                    flow/check_constraints.tcl flow/cell_count.tcl
 place_inputs     = $(FLOW_COMMON) flow/padding.tcl
-grt_inputs       = $(FLOW_COMMON) flow/grt_pre.tcl flow/padding.tcl flow/first_route.tcl \
+first-grt_inputs = $(FLOW_COMMON) flow/grt_pre.tcl flow/padding.tcl flow/first_route.tcl \
                    flow/congestion.tcl flow/congestion_image.py
+cts_inputs       = $(FLOW_COMMON) $(FLOW_ROUTE) flow/cts_pre.tcl flow/cts_post.tcl \
+                   flow/clock_tree.tcl flow/padding.tcl flow/margin_report.tcl
+grt_inputs       = $(FLOW_COMMON) $(FLOW_ROUTE) flow/grt_pre.tcl flow/grt_post.tcl \
+                   flow/padding.tcl flow/margin_report.tcl
+route_inputs     = $(FLOW_COMMON) $(FLOW_ROUTE)
+finish_inputs    = $(FLOW_COMMON) $(FLOW_ROUTE)
 
 # $(1) stage, $(2) further files, $(3) tool version command
 define hash_rule
@@ -62,7 +69,11 @@ $(eval $(call hash_rule,synth,$(KIT_OUTPUTS),yosys -V))
 $(eval $(call hash_rule,floorplan,$(KIT_OUTPUTS),openroad -version))
 $(eval $(call hash_rule,gp,$(KIT_OUTPUTS),openroad -version; echo $(PLACE_CORNERS)))
 $(eval $(call hash_rule,place,$(KIT_OUTPUTS),openroad -version; echo $(PLACE_CORNERS)))
+$(eval $(call hash_rule,first-grt,$(KIT_OUTPUTS),openroad -version))
+$(eval $(call hash_rule,cts,$(KIT_OUTPUTS),openroad -version))
 $(eval $(call hash_rule,grt,$(KIT_OUTPUTS),openroad -version))
+$(eval $(call hash_rule,route,$(KIT_OUTPUTS),openroad -version))
+$(eval $(call hash_rule,finish,$(KIT_OUTPUTS),openroad -version; klayout -v))
 
 FORCE:
 
@@ -84,7 +95,11 @@ $(STAMPS)/kit.done: $(STAMPS)/kit.hash
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
+first-grt: $(STAMPS)/first-grt.done
+cts: $(STAMPS)/cts.done
 grt: $(STAMPS)/grt.done
+route: $(STAMPS)/route.done
+finish: $(STAMPS)/finish.done
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.hash $(STAMPS)/kit.done
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -104,9 +119,29 @@ $(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/gp.done
 	$(ORFS) CORNERS=$(PLACE_CORNERS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
-$(STAMPS)/grt.done: $(STAMPS)/grt.hash $(STAMPS)/place.done
+# Global route of the placement alone, to judge the channels
+$(STAMPS)/first-grt.done: $(STAMPS)/first-grt.hash $(STAMPS)/place.done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/first_route.tcl RUN_LOG_NAME_STEM=3_7_first_grt
 	$(PYTHON_EXE) flow/congestion_image.py $(REPORTS)/3_7_congestion.csv $(REPORTS)/3_7_congestion.png
+	touch $@
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
+	$(ORFS) do-4_1_cts do-4_cts
+	touch $@
+
+$(STAMPS)/grt.done: $(STAMPS)/grt.hash $(STAMPS)/cts.done
+	$(ORFS) do-5_1_grt
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/grt.done
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(STAMPS)/finish.done: $(STAMPS)/finish.hash $(STAMPS)/route.done
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	test -s $(RESULTS)/6_final.odb
+	test -s $(RESULTS)/6_final.gds
 	touch $@
 
 # ==============================================================================

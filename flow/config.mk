@@ -117,18 +117,8 @@ export CPMD_RESET_PORTS       = core_rst_n axil_rst_n
 export CPMD_TIE_CELLS = $(sort $(firstword $(TIEHI_CELL_AND_PORT)) $(firstword $(TIELO_CELL_AND_PORT)))
 
 # ==============================================================================
-# Clock tree
+# Clock tree, route and finish
 # ==============================================================================
 
-# Repair after the tree runs in the hook, once the SDC has been read with the
-# tree built, so that port budgets follow the mean clock arrival.
-export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(FLOW_DIR)/padding.tcl
-export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
-export HOLD_SLACK_MARGIN      = 0.15
-
-# ==============================================================================
-# Global route
-# ==============================================================================
-
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+# Kept apart so that the earlier stages are not redone when only these change
+include $(FLOW_DIR)/config_route.mk

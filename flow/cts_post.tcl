@@ -1,25 +1,52 @@
 # ==============================================================================
-# cts_post.tcl    Constraints after the clock tree, then repair
+# cts_post.tcl    Clock structure after the tree, constraints, then repair
 # ==============================================================================
+
+source [file join [file dirname [info script]] clock_tree.tcl]
+
+# Root buffers at the clock pins, SRAM clock pins on the ram_clk register
+# tree. The pins are joined in the database directly, which leaves the wire
+# estimates stale, so they are estimated afresh below.
+cpmd_clk::add_root_buffers
+cpmd_clk::attach_sram_clocks
 
 # Port budgets count from the mean clock arrival, which only exists once the
 # tree is built, so the functional SDC is read again with the tree marked
-# built before any repair.
+# built. Scan enable and test mode are left free, so that the shift paths get
+# hold repair too.
 set ::clock_tree_built 1
 source $::env(CPMD_FUNC_SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
-log_cmd estimate_parasitics -placement
+cpmd_clk::refresh
 
+# Every group to one insertion delay at the slow corner
+cpmd_clk::balance
+source [file join [file dirname [info script]] padding.tcl]
+detailed_placement
+cpmd_clk::refresh
+
+# The SDC again: the mean arrival that the port budgets count from has moved
+source $::env(CPMD_FUNC_SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+cpmd_clk::refresh
+cpmd_clk::report "balanced and legal"
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
+report_tns
 
-source [file join [file dirname [info script]] padding.tcl]
-repair_timing_helper
+# Repair with the clock-tree setup margin (runs record, Setup margins by
+# stage) and the hold margin of the flow configuration
+repair_timing_helper -setup_margin $::env(CPMD_CTS_SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
 
-log_cmd estimate_parasitics -placement
+cpmd_clk::refresh
+cpmd_clk::report "after repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+source [file join [file dirname [info script]] margin_report.tcl]
+cpmd_margin_report "clock tree" $::env(CPMD_CTS_SETUP_MARGIN) \
+  $::env(REPORTS_DIR)/4_1_cts_margin.rpt

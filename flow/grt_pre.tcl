@@ -14,3 +14,6 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.15
 set_global_routing_layer_adjustment met4 0.15
+
+# Margin of the repair after global route
+set ::env(SETUP_SLACK_MARGIN) $::env(CPMD_GRT_SETUP_MARGIN)

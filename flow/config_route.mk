@@ -1,0 +1,37 @@
+# ==============================================================================
+# config_route.mk    Clock tree, route and finish settings of cpmd
+# ==============================================================================
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+# Repair after the tree runs in the hook, once the SDC has been read with the
+# tree built, so that port budgets follow the mean clock arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export HOLD_SLACK_MARGIN      = 0.15
+# Setup margin held after the clock tree (runs record, Setup margins by stage)
+export CPMD_CTS_SETUP_MARGIN  = 0.3
+
+# ==============================================================================
+# Global route
+# ==============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
+
+# Setup margin held at global route (runs record, Setup margins by stage).
+# The flow's repair reads SETUP_SLACK_MARGIN, which grt_pre.tcl sets from this
+# one, since the floorplan's repair reads that name too.
+export CPMD_GRT_SETUP_MARGIN = 0.1
+
+# Antennas are repaired in the hook with a ratio margin
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+
+# ==============================================================================
+# Detailed route and finish
+# ==============================================================================
+
+export DETAILED_ROUTE_END_ITERATION = 64

@@ -1,0 +1,22 @@
+# ==============================================================================
+# margin_report.tcl    Endpoints under a stage's setup margin
+# ==============================================================================
+
+# Writes every setup endpoint with less slack than the margin, one a line, and
+# logs the count. The run record on margins compares these lists with the
+# endpoints that fail after extraction.
+proc cpmd_margin_report {stage margin file} {
+  report_checks -path_delay max -slack_max $margin -group_path_count 100000 \
+    -endpoint_path_count 1 -format end > $file
+  set below 0
+  set report [open $file r]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^\S+ \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \((VIOLATED|MET)\)} $line -> slack]} {
+      incr below
+    }
+  }
+  close $report
+  set worst [sta::worst_slack_cmd max]
+  utl::info FLW 985 [format "Worst setup slack %.3f ns at %s; %d endpoints under the %.2f ns margin." \
+    [expr {$worst * 1e9}] $stage $below $margin]
+}
