@@ -162,8 +162,37 @@ check-floorplan: $(STAMPS)/gp.done
 # ==============================================================================
 
 # ==============================================================================
+# Hand-off views
+# ==============================================================================
+
+VIEWS_DB  ?= $(RESULTS)/6_final.odb
+VIEWS_GDS ?= $(RESULTS)/6_final.gds
+
+.PHONY: views
+views: $(STAMPS)/finish.done
+	scripts/views.sh -o build/views $(VIEWS_DB) $(VIEWS_GDS)
+
+# ==============================================================================
 # Sign-off
 # ==============================================================================
+
+# The sign-off command judges the whole design in both modes at every corner.
+# The block's own scripts follow: scan shift through every chain, the
+# four-state check after reset, and the figures that the command does not
+# measure. Every step runs, and the target fails if any of them failed.
+# measure.sh reads the parasitics that the full sign-off run leaves, so it
+# must follow that run in the same folder.
+.PHONY: signoff measure
+signoff: $(STAMPS)/finish.done views
+	status=0; \
+	signoff run signoff/cpmd.toml || status=1; \
+	scripts/measure.sh --spef build/signoff/cpmd/parasitics || status=1; \
+	scripts/scan_shift.sh $(RESULTS)/6_final.odb || status=1; \
+	scripts/four_state.sh || status=1; \
+	exit $$status
+
+measure:
+	scripts/measure.sh --spef build/signoff/cpmd/parasitics
 
 # ==============================================================================
 # Estimates and pictures

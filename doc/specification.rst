@@ -584,6 +584,32 @@ block's pins within 0.25 ns of each other, in either direction. The SDC adds
 this skew to the uncertainty of the paths between the two clocks in both
 directions, giving 0.625 ns for setup and 0.30 ns for hold.
 
+Clock tree
+----------
+
+Both clocks enter on the west edge, and each pin drives a clkbuf_16 placed
+beside it, so that the wire to the trunk is driven by a clock buffer rather
+than by the outside driver. ``core_clk`` clocks the ungated control
+registers directly and the six unit clocks through their clock gates. Each
+unit clock gets a tree of its own from the tree builder, with the kit's
+clkbuf cells and the clock nets on met3 and met4.
+
+The SRAM clock pins are taken off ``ram_clk`` while the tree is built and are
+then joined to the nearest leaf of the ``ram_clk`` register tree, so that a
+macro is clocked with the registers that exchange data with it. The tree
+builder would otherwise give the macros a tree of their own with its own
+insertion delay.
+
+Every group of sinks (the ungated ``core_clk`` registers, each unit clock
+and ``axil_clk``) is then brought to one mean insertion delay at
+ss_100C_1v60, the latest of the ``core_clk`` groups, by a chain of clkbuf_2
+at the group's root. ``axil_clk`` is balanced to the ``core_clk`` insertion
+delay in this way, since the two clocks are timed together. The residue
+between group means is about one clkbuf_2 step (0.2 ns), and the spread
+inside a group is the tree builder's. The clock gates' own clock pins arrive
+about 2 ns before the registers, which the enable paths from the slot
+scheduler must absorb within the cycle.
+
 Resets
 ------
 

@@ -25,6 +25,8 @@ namespace eval cpmd_clk {
   variable chain_cell   sky130_fd_sc_hd__clkbuf_2
   variable root_cell    sky130_fd_sc_hd__clkbuf_16
   variable clock_ports  {core_clk axil_clk}
+  variable sram_cell    sky130_fd_sc_hd__clkbuf_4
+  variable split_cell   sky130_fd_sc_hd__clkbuf_4
   variable tolerance    0.10
   variable chains
 }
@@ -374,7 +376,9 @@ proc cpmd_clk::detach_sram_clocks {} {
 # Hang each SRAM clock pin on the nearest leaf of the tree below its own
 # former net's driver, where the registers of that clock are
 proc cpmd_clk::attach_sram_clocks {} {
+  variable sram_cell
   set block [ord::get_db_block]
+  set pending {}
   set prop [odb::dbStringProperty_find $block cpmd_sram_clock_pins]
   if {$prop eq "NULL"} {
     utl::error FLW 943 "The SRAM clock pins were not taken off before the tree"
@@ -426,8 +430,67 @@ proc cpmd_clk::attach_sram_clocks {} {
     if {$best eq ""} {
       utl::error FLW 942 "No leaf of $nname for $iname/$pname"
     }
-    $it connect $best
+    # The pin gets a leaf buffer of its own beside it, fed from the net above
+    # the nearest leaf, so that the long wire to a macro edge is not on a
+    # register leaf and the pin sees a sharp edge
+    set leaf_driver [[$best getFirstOutput] getInst]
+    set parent [[$leaf_driver findITerm A] getNet]
+    $it connect $parent
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    puts [format "  %s/%s on %s, %.1f um from its driver" $iname $pname [$best getName] [expr {$best_d / double($dbu)}]]
+    set loc [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]]
+    lappend pending [list $it $loc]
+    puts [format "  %s/%s below %s, %.1f um from the leaf" $iname $pname [$parent getName] [expr {$best_d / double($dbu)}]]
   }
+
+  # Buffers are inserted once every pin is joined, since insert_buffer needs
+  # the wire estimates that the direct joins leave stale
+  refresh
+  foreach entry $pending {
+    lassign $entry it loc
+    set pin [get_pins [[$it getInst] getName]/[[$it getMTerm] getName]]
+    insert_buffer -buffer_cell $sram_cell -load_pins $pin -location $loc \
+      -buffer_name clksram -net_name clksram_net
+  }
+}
+
+# Sinks whose clock edge is slow at ss get a buffer of their own net, placed
+# among them. The tree builder's leaves reach a few far sinks over long wires.
+proc cpmd_clk::split_slow_leaves {limit} {
+  variable split_cell
+  set block [ord::get_db_block]
+  set by_net [dict create]
+  dict for {g pins} [groups] {
+    if {[string match gate:* $g]} {
+      continue
+    }
+    foreach p $pins {
+      set s [get_property [get_pins $p] slew_max_rise]
+      if {$s ne "" && $s > $limit} {
+        set it [$block findITerm $p]
+        dict lappend by_net [[$it getNet] getName] $it
+      }
+    }
+  }
+  set count 0
+  set sinks 0
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  dict for {net its} $by_net {
+    set sx 0
+    set sy 0
+    set pin_objs {}
+    foreach it $its {
+      lassign [$it getAvgXY] ok x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      lappend pin_objs [get_pins [[$it getInst] getName]/[[$it getMTerm] getName]]
+    }
+    set n [llength $its]
+    set loc [list [expr {double($sx) / $n / $dbu}] [expr {double($sy) / $n / $dbu}]]
+    insert_buffer -buffer_cell $split_cell -load_pins $pin_objs -location $loc \
+      -buffer_name clksplit -net_name clksplit_net
+    incr count
+    incr sinks $n
+  }
+  puts [format "Sinks over %.3f ns of slew: %d, on %d leaves split" $limit $sinks $count]
+  return $count
 }

@@ -19,7 +19,11 @@ source $::env(CPMD_FUNC_SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
 cpmd_clk::refresh
 
-# Every group to one insertion delay at the slow corner
+# Far sinks off their leaves, then every group to one insertion delay at the
+# slow corner. The slew limit at ss is the clock-pin limit of 150 ps at
+# typical, scaled by 1.5 between the corners and less a margin for routing.
+cpmd_clk::split_slow_leaves 0.20
+cpmd_clk::refresh
 cpmd_clk::balance
 source [file join [file dirname [info script]] padding.tcl]
 detailed_placement

@@ -95,3 +95,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops, chains and lockup latches are inserted after synthesis, and scan_out is tied low in the RTL until then."
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches (sky130_fd_sc_hd__dlxtn) where a scan chain passes from one clock domain to the other; transparent while the clock is low, they hold the last bit of one domain through the other's rising edge."
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "The register file answers OKAY (00) or SLVERR (10) only, so the low bit of each AXI4-Lite response is always 0."
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "Registers are 32-bit words at word addresses; the byte offset within the word is not decoded."
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "Every writable field lies in bits 7:0, so a write takes wdata[7:0] under wstrb[0] and ignores the upper bytes."
