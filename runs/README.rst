@@ -27,6 +27,8 @@ typical-only SRAM views. Cells are standard cells without the macros.
    G1    c537466  first global route  -1.12      -57.94      n/a       0           n/a     764,750      62,874   first_grt.rst
    C1    c537466  clock tree          -1.84      n/a         -4.73     n/a         n/a     n/a          n/a      cts_first.rst
    C2    95fe278  clock tree, repair  +0.094     0.00        +0.15     n/a         n/a     n/a          n/a      clock_tree.rst
+   R1    95fe278  global route        -0.238     -0.93       +0.14     0           n/a     n/a          n/a      route_first.rst
+   R1    95fe278  detailed route      n/a        n/a         n/a       n/a         1,056   n/a          n/a      route_first.rst
    E1    3bfbd55  SRAM read at 3 ns   2.12       n/a         n/a       n/a         n/a     n/a          n/a      sram_read.rst
    ====  =======  ==================  =========  ==========  ========  ==========  ======  ===========  =======  =========================
 
