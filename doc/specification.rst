@@ -682,10 +682,30 @@ and the macro sizes of the PDK.
    ====================================  ==================================  ===========
 
 The macros cover 53% of the core. The exact outline is computed by the flow
-from the synthesized area by this rule. For the netlist of the first full
-placement (57,957 cells at synthesis, with the scan flops counted) it is a die of 2,269.64 x 1,621.12 um
-with a core of 2,249.40 x 1,599.36 um, 46.0% of the open area, and the
-macros cover 45% of the core. The outline joins the limits at RTL freeze.
+from the synthesized area by this rule. The RTL is frozen at commit 3bfbd55,
+whose netlist has 57,957 cells at synthesis with the scan flops counted.
+Table 11 gives the outline that the rule gives for it, which joins the limits
+as a goal.
+
+.. table:: Table 11. Outline at RTL freeze
+
+   ==========================  ======================
+   Figure                      Value
+   ==========================  ======================
+   die width                   2,269.64 um
+   die height                  1,621.12 um
+   die area                    3,679,359 um²
+   core width                  2,249.40 um
+   core height                 1,599.36 um
+   core area                   3,597,600 um²
+   open to standard cells      1,468,992 um²
+   starting utilization        46.5%
+   macros over the core        45%
+   ==========================  ======================
+
+The flow sets the channels from nominal widths and prints 46.0%. Once the
+channels are aligned to the grid the open area is 1,468,992 um², which
+gives the 46.5% of the table (``scripts/measure.sh``).
 
 Macro arrangement
 -----------------
@@ -693,9 +713,9 @@ Macro arrangement
 The macros stand in four columns along the south edge, turned 90 degrees so
 that their pin rows face east and west into channels that lead north. Each
 column is turned so that its busier pin row faces the logic that uses it.
-Table 11 gives the arrangement from west to east.
+Table 12 gives the arrangement from west to east.
 
-.. table:: Table 11. Macro columns
+.. table:: Table 12. Macro columns
 
    ======  ===========  ===========  =============  =====================================
    Column  Lower        Upper        Channel nets   Logic above and beside
@@ -760,10 +780,10 @@ margin at each earlier stage.
 Budgets
 =======
 
-Table 12 collects the budgets that verification and sign-off hold the design
+Table 13 collects the budgets that verification and sign-off hold the design
 to.
 
-.. table:: Table 12. Budgets
+.. table:: Table 13. Budgets
 
    ==============  ======================================  ===============================================
    Item            Budget                                  Measured by

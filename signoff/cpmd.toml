@@ -97,6 +97,13 @@ stage = "layout"
 reason = "Scan flops, chains and lockup latches are inserted after synthesis, and scan_out is tied low in the RTL until then."
 
 # -----------------------------------------------------------------------------
+# Registers that synthesis recodes
+# -----------------------------------------------------------------------------
+[[retimed]]
+registers = ["u_scaler.gain_bits*", "u_scaler.g_sample*.scaled_sum_*", "u_scaler.g_sample*.scaled_carry_*", "u_mf_bank.g_lane*.u_lane.sum_*"]
+reason = "Synthesis stores the registered gain as its five Booth digits (gain_digit) instead of its bits, drops the three low bits of each scaled sum, which the gain's zero LSB holds at 0, splits each scaled carry-save pair differently between its sum and carry words, and folds bit 12 of each lane's carry-save sum into its carry. The registers that these feed are judged by the random runs."
+
+# -----------------------------------------------------------------------------
 # Structure
 # -----------------------------------------------------------------------------
 [[allow]]

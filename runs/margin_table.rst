@@ -1,0 +1,159 @@
+.. ============================================================================
+.. margin_table.rst  Stage margin lists against failures after extraction
+.. ============================================================================
+
+Margin table
+============
+
+1. Method
+---------
+
+Placement, clock tree and global route each write the setup endpoints under
+their margin, in OpenSTA's end format and grouped by path group. For one run,
+``scripts/margin_table.py`` reads the three lists and times the routed
+database with the extracted parasitics of ss_100C_1v60 in every mode of the
+sign-off configuration. The run passes when every endpoint that fails setup
+after extraction is on the list of every earlier stage. Table 1 gives the
+inputs.
+
+.. table:: Table 1. Inputs of the margin table
+
+   ============  ====================  =========  ==============================
+   stage         list                  margin     database
+   ============  ====================  =========  ==============================
+   placement     3_3_place_margin.rpt  0.6 ns     3_3_place_gp.odb
+   clock tree    4_1_cts_margin.rpt    0.3 ns     4_1_cts.odb
+   global route  5_1_grt_margin.rpt    0.1 ns     5_1_grt.odb
+   extraction    n/a                   0          6_final.odb, else 5_route.odb,
+                                                  else 5_2_route.odb
+   ============  ====================  =========  ==============================
+
+The margins are read from the flow configuration, and every listed slack must
+lie under its stage's margin. The slow-corner SPEF is taken from sign-off
+where it was extracted from the same database, and is otherwise extracted by
+``scripts/views.sh`` with the same rules. The functional and shift SDCs are
+read after the SPEF with the tree marked built, so that the port budgets
+count from the mean clock arrival of the extracted tree.
+
+A list is read line by line, and a line that does not fit the end format
+fails the run, as does a report cut off inside a group, a row whose slack is
+not its required less its actual time, a verdict that disagrees with the
+sign of the slack, or a group out of slack order. The failures after
+extraction must match the timer's own count of violating endpoints. The
+lists and databases must be dated in the order of the flow, so that lists of
+different runs are not mixed.
+
+Endpoints are matched by their full pin name (``u_bmu/ref_q6[11]$_DFF_P_/D``,
+``s_axil_rdata[21]``, ``u_mf_ram1/u_macro/addr0[3]``). Resizing and
+buffering keep the names of registers, ports and macro pins. An endpoint that
+fails after extraction and is missing from a list is looked up in that
+stage's database. It is reported as absent where it did not exist yet, and
+it counts against the verdict in either case, because a list cannot show
+the slack of an endpoint that the stage did not have.
+
+The script exits with 1 on FAIL and on any input that it cannot read or
+run.
+
+2. Run R1
+---------
+
+Run R1 (commit 95fe278) holds the placement list of run P4, and its own
+clock-tree and global-route lists. Table 2 gives the lists.
+
+.. table:: Table 2. Stage lists of run R1
+
+   ============  =========  ========  ==============  =============================================
+   stage         margin     listed    worst (ns)      worst endpoint
+   ============  =========  ========  ==============  =============================================
+   placement     0.6 ns     151       -1.84           ``u_regs.s_axil_rdata[21]$_SDFFCE_PN0P_/SCD``
+   clock tree    0.3 ns     1         +0.09           ``u_bmu/ref_q6[11]$_DFF_P_/D``
+   global route  0.1 ns     46        -0.24           ``u_bmu/lower_i1[3][12]$_DFF_P_/D``
+   ============  =========  ========  ==============  =============================================
+
+The run has no routed database, so nothing was extracted and the run has no
+verdict. Detailed routing stopped in iteration 11 at 1,056 violations, and a
+second route of five iterations was stopped while it routed again after its
+antenna repair. The
+script reports this as a failure::
+
+   margin table: FAIL, no routed database in build/flow/results/sky130hd/cpmd/base (6_final.odb, 5_route.odb, 5_2_route.odb)
+
+The lists can already be compared with each other. Table 3 follows the nine
+endpoints that fail at global route back to the earlier lists. A slack given
+as "above" was not on that list.
+
+.. table:: Table 3. Endpoints failing at global route in run R1
+
+   ====================================  ===============  ===============  =================
+   endpoint                              placement (ns)   clock tree (ns)  global route (ns)
+   ====================================  ===============  ===============  =================
+   ``u_bmu/lower_i1[3][12]$_DFF_P_/D``   0.55             above 0.3        -0.24
+   ``u_bmu/lower_i1[3][11]$_DFF_P_/D``   0.58             above 0.3        -0.20
+   ``u_bmu/ref_q6[11]$_DFF_P_/D``        -0.29            0.09             -0.17
+   ``u_bmu/lower_q1[0][12]$_DFF_P_/D``   0.41             above 0.3        -0.10
+   ``u_bmu/ref_q6[9]$_DFF_P_/D``         above 0.6        above 0.3        -0.06
+   ``u_bmu/ref_i6[11]$_DFF_P_/D``        0.32             above 0.3        -0.06
+   ``u_bmu/ref_q6[10]$_DFF_P_/D``        0.36             above 0.3        -0.05
+   ``u_bmu/metric2[1][8]$_DFF_P_/D``     -1.64            above 0.3        -0.02
+   ``u_bmu/upper_i1[3][10]$_DFF_P_/D``   above 0.6        above 0.3        -0.02
+   ====================================  ===============  ===============  =================
+
+Eight of the nine were not on the clock-tree list and two were not on the
+placement list. Any of them that still fails after extraction makes R1 fail
+the margin table. The cause and the margin that the data call for are given
+in Setup margins by stage, section 3.
+
+3. Run R2
+---------
+
+Run R2 started from the placement of run P4 in a work folder of its own, so
+its placement list is taken from R1's folder (``--place-work``), after the
+script has checked that both folders hold the same ``3_place.odb``. Its
+global route failed on congestion (GRT-0232), so it has no global-route list
+and no routed database::
+
+   margin table: FAIL, no report build/flow-c3/reports/sky130hd/cpmd/base/5_1_grt_margin.rpt
+
+Its clock-tree list holds two endpoints, ``u_bmu/ref_q6[11]$_DFF_P_/D`` at
++0.12 ns and ``u_bmu/lower_q1[3][11]$_DFF_P_/D`` at +0.30 ns.
+
+4. Checks of the script
+-----------------------
+
+The script was run on R1's lists with the global-route database standing in
+for the routed one, and with a SPEF written from the global-route estimate.
+That run shows the form of the table only, since the estimate read back from
+a SPEF gives ``u_bmu/ref_q6[11]`` 0.15 ns more slack than the flow's own
+estimate (-0.021 against -0.173 ns). Each session of the two
+modes took 29 s, and both ran together on one thread each. Table 4 gives the
+bad inputs, each of which made the script exit with 1.
+
+.. table:: Table 4. Bad inputs
+
+   ==============================================  ===============================================================
+   input                                           result
+   ==============================================  ===============================================================
+   failing endpoint removed from placement list    FAIL, 1 not on the placement list (u_bmu/ref_q6[11]$_DFF_P_/D)
+   global-route list cut in mid-line               FAIL, last line is not terminated, the report is cut off
+   global-route list cut at a line end             FAIL, report ends inside group core_clk, it is cut off
+   foreign line in the placement list              FAIL, 3_3_place_margin.rpt:6: unreadable endpoint line
+   slack sign changed, verdict kept                FAIL, slack 0.24 is not required less actual
+   verdict changed, slack kept                     FAIL, slack -0.24 marked MET
+   clock-tree list missing                         FAIL, no report 4_1_cts_margin.rpt
+   placement list newer than its database          FAIL, placement list is newer than placement database
+   SPEF cut short                                  FAIL, openroad exited with 1: STA-1670
+   openroad not on the path                        FAIL, openroad cannot run
+   database without detailed routing               FAIL, spef slow: 5_1_grt.odb has no detailed routing
+   no routed database                              FAIL, no routed database in build/flow/results/sky130hd/cpmd/base
+   ==============================================  ===============================================================
+
+5. Not checked
+--------------
+
+No run has been extracted, so the table has no verdict yet, the extraction
+through ``scripts/views.sh`` has not run to its end inside the script, and
+its run time is not known. It extracts all three corners, of which the table
+uses only the slow one. A report cut off exactly at the end of a group
+cannot be told from a complete one. The placement log of P4 counts 0
+endpoints under the margin while its list holds 151. The cause was not
+found, and the script counts the list itself.

@@ -1,0 +1,171 @@
+.. ============================================================================
+.. rc_fit.rst  Layer RC fit against extraction, first pass
+.. ============================================================================
+
+Layer RC fit
+============
+
+1. Method
+---------
+
+Every parasitics estimate of the flow, from placement to global route,
+takes its wire and via values from the kit layer's ``rc.tcl``. Today that
+file holds the platform's values (``platforms/sky130hd/setRC.tcl``). The
+fit replaces them with per-layer and per-cut values that bring the
+global-route estimate of this block onto its extraction at the max RC
+corner, where the flow times setup.
+
+``scripts/rc_fit.sh`` runs the fit and the correlation in one pass, with two
+threads. Its steps are listed below.
+
+1. The routed database is extracted with OpenRCX at the slow and typical
+   corners, with the PDK's calibre rules and cut resistances, in the same
+   session script as the hand-off views. A folder of existing SPEFs can be
+   given instead.
+2. The routed database is timed at ss_100C_1v60 with the slow SPEF and the
+   functional SDC, read with the clock tree built.
+3. The global-route database is estimated (``estimate_parasitics
+   -global_routing``) once for each routing layer, with that layer at
+   1 fF/um, its upper cut at 1 ohm and every other value at zero. Because
+   the estimator is linear in these values, the SPEF that it writes gives
+   each net's length on that layer and its count of that cut, as the
+   estimator itself sees them. These figures must reproduce the estimate
+   with the platform values to 0.2%, or the fit stops.
+4. ``scripts/rc_fit.py fit`` fits the capacitance per um of each layer to
+   the extracted net capacitance, coupling included, and the resistance per
+   um of each layer and the resistance of each cut to the sum of the
+   extracted resistors of the net. Nets shorter than 20 um of routed length
+   are left out, since pin access dominates them. The fit weights each net
+   by its relative error, limits outliers with Huber weights, and keeps
+   every value at or above zero. A layer or cut that carries less than 0.2%
+   of the routing keeps the platform value. The capacitance fit is also made
+   on every second net and judged on the others, to show that it holds on
+   nets that it has not seen.
+5. The global-route database is estimated and timed again with the fitted
+   values.
+6. ``scripts/rc_fit.py correlate`` compares both estimates with extraction
+   and ends with ``rc_fit: PASS`` or ``rc_fit: FAIL`` and the cause.
+
+The correlation uses the targets of Table 1. A net counts by its length in
+the routed database, and endpoints are matched by pin name, because routing
+adds diodes and buffers that the global-route database does not have.
+
+.. table:: Table 1. Correlation targets
+
+   ==================  ==========================================================  ==============
+   figure              population                                                  target
+   ==================  ==========================================================  ==============
+   wire capacitance    nets over 100 um, slow corner                               90% within 8%
+   setup slack         200 worst extracted endpoints, ss_100C_1v60, mode ``func``  all within 250 ps
+   ==================  ==========================================================  ==============
+
+The script fails on a missing tool, database or report, on any line of a
+SPEF, length table or timing report that it cannot read, on a routed net
+over 100 um that the extraction lacks, on more than 1% of such nets absent
+from the global route, and on any of the 200 endpoints without a
+global-route slack.
+
+2. Platform values
+------------------
+
+Table 2 gives the cut resistances of the platform against the PDK's typical
+values (``res_typical__cap_typical.spice``), which the extraction uses at
+every corner. The platform's via3 and via4 values are about a ninth and a
+sixty-fifth of the PDK's.
+
+.. table:: Table 2. Cut resistance, ohm
+
+   =====  ========  ======
+   cut    platform  PDK
+   =====  ========  ======
+   mcon   9.249     9.3
+   via    4.5       4.5
+   via2   3.369     3.41
+   via3   0.377     3.41
+   via4   0.0058    0.38
+   =====  ========  ======
+
+3. Run R1
+---------
+
+The fit was to use run R1 (commit 95fe278), with the global route
+``build/flow/results/sky130hd/cpmd/base/5_1_grt.odb`` and its routed
+database. With the platform values, the global-route estimate of that
+database gives a worst setup slack of -0.238 ns and a TNS of -0.93 ns at
+ss_100C_1v60, the same figures as the flow's own report at that stage.
+
+No routed database of R1 was written. The detailed route was stopped in
+iteration 11 at 1,056 violations (First route, section 3). A second route
+of five iterations ended at 1,140 violations, and it was stopped while
+routing again after its second antenna repair::
+
+   [INFO DRT-0199]   Number of violations = 2225.
+   [INFO GRT-0012] Found 41 antenna violations.
+   [INFO GRT-0015] Inserted 392 diodes.
+   Terminated
+
+Extraction, the fit and both correlations were therefore not run, and
+``kit/rc_fit.tcl`` was not written. The kit keeps the platform values until a
+routed database exists. The fit is then run with::
+
+   scripts/rc_fit.sh -n R1 -r build/flow/results/sky130hd/cpmd/base/5_2_route.odb -w kit/rc_fit.tcl
+
+The file is copied only when the correlation passes.
+
+4. Checks of the tooling
+------------------------
+
+The tooling was run on the R1 global route against a stand-in for
+extraction. The stand-in is the global-route estimate with a known set of
+values, near the PDK's (met1 to met4 at 0.20, 0.18, 0.23 and 0.17 fF/um,
+and the PDK's cut resistances of Table 2). The fit must return exactly
+those values, and it did, to the four digits of the file. With them, 100%
+of the nets over 100 um are within 8%, and none of the 200 endpoints
+differs in slack.
+The layer geometry reproduced the estimate with the platform values to
+5e-6. Each run of the estimate took about 35 s, and the fit and the
+correlation about 10 s each.
+
+The same run shows how strongly the slack depends on these values. The
+known set, with 7 to 32% more capacitance per layer than the platform's and
+via3 at 3.41 ohm, moves the global-route worst slack from -0.238 ns to
+-0.754 ns and the TNS from -0.93 ns to -45.9 ns.
+
+Table 3 lists the bad inputs that the checks were seen to fail on.
+
+.. table:: Table 3. Bad inputs
+
+   ======================================================  ==============================================================
+   bad input                                               result
+   ======================================================  ==============================================================
+   slow SPEF without the 26,791 nets of ``u_bmu``          FAIL, 2429 routed nets over 100 um are missing, exit 1
+   platform values judged against the known set            FAIL, 4.0% of nets within 8%, 200 of 200 endpoints over 250 ps
+   endpoint report with one line changed                   FAIL, unparsed endpoint, with its line number, exit 1
+   global-route database given as the routed one           FAIL, the database has no detailed routing, exit 1
+   routed database missing                                 FAIL, missing or empty file, exit 1
+   ======================================================  ==============================================================
+
+5. Not checked
+--------------
+
+Everything that needs extraction of the block is open: the capacitance and
+slack correlations with the platform values, the fitted values and their
+correlation. The following also stay open after the first fit:
+
+- Only the max RC corner is fitted. The fast corner's hold estimate uses the
+  same values, so it sees more capacitance and resistance than min RC
+  extraction.
+- The clock nets are fitted together with the signal nets, although 44 of
+  the 1,144 clock nets of R1 carry the clock tree's non-default rule, which
+  the estimator does not model. The correlation reports the clock nets in a
+  column of their own.
+- The total capacitance at the typical corner uses the slow corner's pin
+  capacitance.
+- The resistance fit uses each net's sum of resistors, which is not the
+  resistance that any one sink sees.
+- The placement estimate (``set_wire_rc -signal``) takes the length-weighted
+  mean of the fitted layers. It is not correlated, and placement's Steiner
+  lengths are shorter than global-route lengths, so the placement margin
+  must be checked again once the fit is in the kit.
+- A routed database with open DRC violations carries shorts and detours
+  that the extraction includes.
