@@ -23,14 +23,14 @@ Table 1 gives the stages at ss_100C_1v60 in mode ``func``.
 
 .. table:: Table 1. Run R3 by stage
 
-   ===============================  ========  ========  =====  ============
-   stage                            WNS (ns)  TNS (ns)  hold   hold buffers
-   ===============================  ========  ========  =====  ============
-   detailed placement               -0.052    -0.09     n/a    n/a
-   clock tree, after repair         +0.152    0.00      +0.14  969
-   global route, before repair      -0.834    -59.5     n/a    n/a
-   global route, after setup repair -0.089    -0.1      n/a    n/a
-   ===============================  ========  ========  =====  ============
+   ================================  ========  ========  =====  ============
+   stage                             WNS (ns)  TNS (ns)  hold   hold buffers
+   ================================  ========  ========  =====  ============
+   detailed placement                -0.052    -0.09     n/a    n/a
+   clock tree, after repair          +0.152    0.00      +0.14  969
+   global route, before repair       -0.834    -59.5     n/a    n/a
+   global route, after setup repair  -0.089    -0.1      n/a    n/a
+   ================================  ========  ========  =====  ============
 
 The first global route had no overflow (4.83 m of wire, 43.8% of the
 capacity). The hold repair after it started from 259 endpoints, the worst
