@@ -35,3 +35,7 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # ==============================================================================
 
 export DETAILED_ROUTE_END_ITERATION = 64
+
+# The final report's drop analysis names the block's own supply nets
+export PWR_NETS_VOLTAGES = VPWR 1.8
+export GND_NETS_VOLTAGES = VGND 0.0

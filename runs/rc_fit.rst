@@ -88,29 +88,63 @@ sixty-fifth of the PDK's.
 3. Run R1
 ---------
 
-The fit was to use run R1 (commit 95fe278), with the global route
-``build/flow/results/sky130hd/cpmd/base/5_1_grt.odb`` and its routed
-database. With the platform values, the global-route estimate of that
-database gives a worst setup slack of -0.238 ns and a TNS of -0.93 ns at
-ss_100C_1v60, the same figures as the flow's own report at that stage.
+The fit used run R1 (commit 95fe278): the global route
+``build/flow/results/sky130hd/cpmd/base/5_1_grt.odb`` and its detailed
+route of 12 iterations, which left 1,054 router violations at the SRAM pin
+rows (First route, section 3). Extraction took 24 s a corner. The command
+was::
 
-No routed database of R1 was written. The detailed route was stopped in
-iteration 11 at 1,056 violations (First route, section 3). A second route
-of five iterations ended at 1,140 violations, and it was stopped while
-routing again after its second antenna repair::
+   scripts/rc_fit.sh -n R1 -r build/flow/results/sky130hd/cpmd/base/5_2_route.odb -o build/rc
 
-   [INFO DRT-0199]   Number of violations = 2225.
-   [INFO GRT-0012] Found 41 antenna violations.
-   [INFO GRT-0015] Inserted 392 diodes.
-   Terminated
+Table 3 gives the fitted values at the max RC corner beside the platform's.
 
-Extraction, the fit and both correlations were therefore not run, and
-``kit/rc_fit.tcl`` was not written. The kit keeps the platform values until a
-routed database exists. The fit is then run with::
+.. table:: Table 3. Fit of run R1
 
-   scripts/rc_fit.sh -n R1 -r build/flow/results/sky130hd/cpmd/base/5_2_route.odb -w kit/rc_fit.tcl
+   =====  ==========  ========  ======  ===========  =========
+   layer  global um   C stock   C fit   R stock      R fit
+   =====  ==========  ========  ======  ===========  =========
+   met1   1,256,237   0.1724    0.1276  0.8929       1.5458
+   met2   1,064,308   0.1362    0.1424  0.8929       1.5390
+   met3   874,540     0.2150    0.2221  0.1567       0.2503
+   met4   380,467     0.1481    0.2064  0.1567       0.2434
+   mcon   275,405     n/a       n/a     9.2491       4.6412
+   via2   40,916      n/a       n/a     3.3688       1.8249
+   via3   11,882      n/a       n/a     0.3766       3.4544
+   =====  ==========  ========  ======  ===========  =========
 
-The file is copied only when the correlation passes.
+C is in fF/um, R in ohm/um and ohm per cut. li1, met5, via and via4 carry
+too little of the routing and keep the platform values. The global route
+puts 1.54 times the detailed route's length on met1, so the fitted met1
+capacitance per um stands below the extracted one (0.187 fF/um).
+
+Table 4 gives the correlation.
+
+.. table:: Table 4. Correlation with extraction, run R1
+
+   ===========================================  ========  ========  ========
+   figure                                       target    stock     fit
+   ===========================================  ========  ========  ========
+   nets over 100 um, wire C within 8%, slow     90%       38.5%     44.5%
+   same, typical                                90%       42.7%     56.1%
+   total C within 8%, typical                   n/a       60.9%     75.2%
+   200 worst endpoints within 250 ps            200       163       191
+   largest slack difference (ns)                0.25      0.588     0.496
+   mean slack difference (ns)                   n/a       0.123     0.063
+   WNS at global route (ns)                     n/a       -0.238    -0.163
+   WNS after extraction (ns)                    n/a       -0.195    -0.195
+   ===========================================  ========  ========  ========
+
+Both targets are missed, with the stock values and with the fit::
+
+   rc_fit: FAIL, fit: 44.5% of nets within 8% at slow, 90% needed; 9 of the 200 worst endpoints differ by more than 250 ps
+
+The largest slack differences are at the data pins of ``u_bm_ram4`` and
+``u_bm_ram2`` (up to 0.50 ns), where the nets reach the pin rows that the
+detailed route of R1 left with violations. Per-net capacitance spreads
+widely on both sides (5 to 95% of the ratio over 0.37 wide), which one value
+a layer cannot remove, since the global route's layer lengths differ from
+the detailed route's net by net. The fit was therefore not written to
+``kit/rc_fit.tcl``, and the kit keeps the platform values.
 
 4. Checks of the tooling
 ------------------------
@@ -131,9 +165,9 @@ known set, with 7 to 32% more capacitance per layer than the platform's and
 via3 at 3.41 ohm, moves the global-route worst slack from -0.238 ns to
 -0.754 ns and the TNS from -0.93 ns to -45.9 ns.
 
-Table 3 lists the bad inputs that the checks were seen to fail on.
+Table 5 lists the bad inputs that the checks were seen to fail on.
 
-.. table:: Table 3. Bad inputs
+.. table:: Table 5. Bad inputs
 
    ======================================================  ==============================================================
    bad input                                               result
