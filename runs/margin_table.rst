@@ -103,19 +103,56 @@ placement list. Any of them that still fails after extraction makes R1 fail
 the margin table. The cause and the margin that the data call for are given
 in Setup margins by stage, section 3.
 
-3. Run R2
----------
+3. Run R1 after extraction
+--------------------------
 
-Run R2 started from the placement of run P4 in a work folder of its own, so
-its placement list is taken from R1's folder (``--place-work``), after the
-script has checked that both folders hold the same ``3_place.odb``. Its
-global route failed on congestion (GRT-0232), so it has no global-route list
-and no routed database::
+The detailed route of R1 ran 12 iterations and left 1,054 router
+violations at the SRAM pin rows (First route, section 3). The routed
+database ``6_final.odb`` was extracted at ss_100C_1v60 by ``scripts/views.sh``
+and timed in both modes::
 
-   margin table: FAIL, no report build/flow-c3/reports/sky130hd/cpmd/base/5_1_grt_margin.rpt
+   scripts/margin_table.py --run R1 --commit 95fe278 -o build/margin/R1 --rst
+   modes            func 7 failing, worst -0.195 ns; shift 0 failing, worst 1.448 ns
 
-Its clock-tree list holds two endpoints, ``u_bmu/ref_q6[11]$_DFF_P_/D`` at
-+0.12 ns and ``u_bmu/lower_q1[3][11]$_DFF_P_/D`` at +0.30 ns.
+Table 4 compares the stage lists with the failures, and Table 5 gives each
+failing endpoint's slack at every stage.
+
+.. table:: Table 4. Stage lists against the failures after extraction, run R1
+
+   ============  ===========  ======  =======  ============  ==========
+   stage         margin (ns)  listed  failing  listed there  not listed
+   ============  ===========  ======  =======  ============  ==========
+   placement     0.60         151     7        4             3
+   clock tree    0.30         1       7        1             6
+   global route  0.10         46      7        5             2
+   ============  ===========  ======  =======  ============  ==========
+
+.. table:: Table 5. Failing endpoints and their slack at each stage, run R1
+
+   ===================================  ==============  =====  ==============  ===============  =================
+   endpoint                             extracted (ns)  modes  placement (ns)  clock tree (ns)  global route (ns)
+   ===================================  ==============  =====  ==============  ===============  =================
+   ``u_bmu/ref_q6[11]$_DFF_P_/D``       -0.195          func   -0.29           0.09             -0.17
+   ``u_bmu/lower_i1[3][12]$_DFF_P_/D``  -0.162          func   0.55            above 0.30       -0.24
+   ``u_bmu/lower_i1[3][11]$_DFF_P_/D``  -0.115          func   0.58            above 0.30       -0.20
+   ``u_bm_ram4/u_macro/din0[5]``        -0.045          func   above 0.60      above 0.30       above 0.10
+   ``u_bmu/ref_q6[10]$_DFF_P_/D``       -0.038          func   0.36            above 0.30       -0.05
+   ``u_bmu/ref_q6[9]$_DFF_P_/D``        -0.038          func   above 0.60      above 0.30       -0.06
+   ``u_bm_ram4/u_macro/din0[8]``        -0.002          func   above 0.60      above 0.30       above 0.10
+   ===================================  ==============  =====  ==============  ===============  =================
+
+The run fails the table::
+
+   margin table: FAIL, run R1: 3 not on the placement list (...); 6 not on the clock tree list (...); 2 not on the global route list (...)
+
+Five of the seven failures are BMU registers that lost 0.3 to 0.8 ns from
+the clock tree to the global route. The other two are data pins of
+``u_bm_ram4``, which were above every margin and fail only after detailed
+routing, where the nets reach the pin rows that the route left with
+violations. A clock-tree margin of 0.8 ns, or an estimate that correlates
+with extraction (RC fit, run R1), is needed before the table can pass. The
+run with the macros on the met3 tracks (R3) stopped at global route and has
+no routed database.
 
 4. Checks of the script
 -----------------------
@@ -125,10 +162,10 @@ for the routed one, and with a SPEF written from the global-route estimate.
 That run shows the form of the table only, since the estimate read back from
 a SPEF gives ``u_bmu/ref_q6[11]`` 0.15 ns more slack than the flow's own
 estimate (-0.021 against -0.173 ns). Each session of the two
-modes took 29 s, and both ran together on one thread each. Table 4 gives the
+modes took 29 s, and both ran together on one thread each. Table 6 gives the
 bad inputs, each of which made the script exit with 1.
 
-.. table:: Table 4. Bad inputs
+.. table:: Table 6. Bad inputs
 
    ==============================================  ===============================================================
    input                                           result
