@@ -119,7 +119,7 @@ given by name.
        the BM RAMs use port 0 alone (170 fewer nets), and the channels are
        sized from their nets (Specification 8).
      - Flow check: density map and channel overflow after the first
-       placement and global route. Density map and per-channel overflow of the first global route are in the run records.
+       placement and global route. Density map and per-channel overflow of the first global route are in the run records. Global route of runs R1 and R3 ended with no overflow; detailed routing of R1 left 990 markers at the SRAM pin rows, answered by placing the macros on the met3 tracks (not yet routed).
    * - DR-8
      - Turned 90 degrees, a macro's met4 supply rails run parallel to the
        met5 straps, so a uniform grid never reaches them and the supply of
@@ -128,7 +128,7 @@ given by name.
      - A macro grid lays a met5 pair over each rail end of each turned
        macro and joins it to the core grid (Specification 8.4).
      - Flow check: unconnected-supply check in CI. Sign-off of macros, grid
-       and static IR drop. The flow's own supply check and check_power_grid pass on the placed block. The ir run is not yet done.
+       and static IR drop. The flow's own supply check and check_power_grid pass on the placed block. Sign-off checks macros, grid and ir passed on run R1.
    * - DR-9
      - The SRAM read budget rested on the typical-only Liberty view, about
        0.5 ns of access, while the macro's simulation model reads 3 ns after
@@ -139,7 +139,7 @@ given by name.
        setup, with the capture register beside the macro pins. Macro slacks
        are reported as estimates (Specification 6.5).
      - Timing run at the slow corner with the read arcs at 3 ns. Gate-level
-       simulation with the macro's model. Slow-corner estimate run in the run records. Gate-level simulation not yet run.
+       simulation with the macro's model. Slow-corner estimate run in the run records. Sign-off gatesim, with the macro model reading 3 ns after the falling edge, passed on the synthesized and final netlists of run R1 (18 of 18 runs).
    * - DR-10
      - A short last window leaves no time for the backward recursions.
        Back-to-back bursts of 17 symbols give windows of 16, 1, 16, 1 and so
@@ -186,7 +186,7 @@ given by name.
      - The clock pins must be within 0.25 ns of each other, and the SDC adds
        this to the setup and hold uncertainty between the clocks in both
        directions (Specification 7.1).
-     - SDC and timing sign-off. In both mode SDCs. The early sign-off passes; timing sign-off not yet run.
+     - SDC and timing sign-off. In both mode SDCs. The early sign-off passes; timing sign-off of run R1: sdc and constrained pass, hold is met in both modes at ss and ff (+0.066 ns), and setup is open at -0.195 ns on 7 BMU and SRAM-pin endpoints inside core_clk.
    * - DR-15
      - The rule that sets LANES to come nearest 38,000 cells picks 7,
        because one lane less brings the planned 39,000 nearer. The paired
