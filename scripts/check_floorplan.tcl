@@ -18,6 +18,9 @@ set scan_chains        8
 set gcell              6.9
 set top_edge_offset    0.8
 set top_edge_band      0.2
+# The macros are moved up by less than one met3 pitch to put their pin stubs
+# on the tracks (flow/macros.tcl), which takes precedence over the edge rules
+set track_shift        0.68
 
 # Macro columns west to east, and the side that each busier pin row faces
 set columns {
@@ -196,7 +199,8 @@ dict for {column spec} $columns {
   set x0 [expr {min([$lower_box xMin], [$upper_box xMin])}]
   set x1 [expr {max([$lower_box xMax], [$upper_box xMax])}]
   set edge [expr {$busy_side eq "east" ? "xMax" : "xMin"}]
-  set stacked [expr {[$lower_box yMin] == [$core yMin] && [$upper_box yMin] > [$lower_box yMax]
+  set lift [um [expr {[$lower_box yMin] - [$core yMin]}]]
+  set stacked [expr {$lift >= 0 && $lift < $track_shift && [$upper_box yMin] > [$lower_box yMax]
                      && [$lower_box $edge] == [$upper_box $edge]}]
   set ordered [expr {$x0 > $previous_x}]
   set previous_x $x1
@@ -229,7 +233,7 @@ dict for {column spec} $columns {
     set top [um [[$inst getBBox] yMax]]
     set residual [expr {fmod($top - $top_edge_offset, $gcell)}]
     set residual [expr {min(abs($residual), abs($residual - $gcell))}]
-    check "top edge of [$inst getName]" [expr {$residual <= $top_edge_band}] \
+    check "top edge of [$inst getName]" [expr {$residual <= $top_edge_band + $track_shift}] \
       [format "%.3f um, %.2f um from %.1f above a %.1f um line" $top $residual $top_edge_offset $gcell]
   }
   lappend column_boxes [list $column $x0 [$core yMin] $x1 [$upper_box yMax] [$lower_box yMax] [$upper_box yMin] \
