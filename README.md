@@ -64,7 +64,9 @@ of its own. The clean-checkout run R3 with both stopped at global route on
 one overflowing cell after 45 minutes of hold repair (runs/route_r3.rst), so
 no `make signoff` run from a clean checkout has reached GDS yet. The
 clock-tree margin of 0.3 ns is too small (margin table) and the RC fit
-misses its targets. The cell count is 52% above the planned 38,000 (see
+misses its targets. The track shift of the macros moves their top edges up
+to 0.29 um off the 6.9 um global-route grid offset that the floorplan check
+held before; the check now allows one met3 pitch there. The cell count is 52% above the planned 38,000 (see
 runs/synthesis.rst).
 
 The sign-off command is the installed `signoff`; no item is open on its
