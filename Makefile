@@ -46,7 +46,7 @@ floorplan_inputs = $(FLOW_COMMON) flow/outline.tcl flow/scan_replace.tcl flow/pi
                    flow/routing_layers.tcl flow/macros.tcl flow/macro_check.tcl \
                    flow/tapcell.tcl flow/pdn.tcl flow/pdn_post.tcl
 gp_inputs        = $(FLOW_COMMON) flow/place_pre.tcl flow/place_post.tcl flow/padding.tcl \
-                   flow/capture_registers.tcl flow/scan_stitch.tcl \
+                   flow/capture_registers.tcl flow/scan_stitch.tcl flow/macro_buffers.tcl \
                    flow/check_constraints.tcl flow/cell_count.tcl
 place_inputs     = $(FLOW_COMMON) flow/padding.tcl
 first-grt_inputs = $(FLOW_COMMON) flow/grt_pre.tcl flow/padding.tcl flow/first_route.tcl \

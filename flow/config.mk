@@ -102,6 +102,13 @@ export MIN_CLK_ROUTING_LAYER = met3
 # Setup margin held at global placement, derived in the run record on margins
 export CPMD_PLACE_SETUP_MARGIN = 0.6
 
+# Every repair_design from placement on aims 20% inside the 0.75 ns slew
+# limit and the Liberty capacitance limits. In run R6 extraction put 838 pins
+# at ss just over the limit (median 0.78 ns) that the estimate had passed,
+# and antenna diodes added after the last repair load the nets further.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
 # Routability mode inflated the cells by 43% on this floorplan. The channel
 # blockages keep the channels clear instead.
 export GPL_TIMING_DRIVEN      = 1
