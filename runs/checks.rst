@@ -28,4 +28,5 @@ the others on the design itself.
    kit generator                SRAM LEF missing                            missing file, exit 1
    ROM generator --check        one digit of the ROM table edited           exit 1
    model check --wrong-index    wrong index of the first symbol             sign check fails, exit 1
+   flow margin report count     one endpoint's (MET) written (met)          FLW-0986 names the line, stage stops
    ===========================  ==========================================  ==================================================

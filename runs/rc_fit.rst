@@ -182,9 +182,7 @@ Table 5 lists the bad inputs that the checks were seen to fail on.
 5. Not checked
 --------------
 
-Everything that needs extraction of the block is open: the capacitance and
-slack correlations with the platform values, the fitted values and their
-correlation. The following also stay open after the first fit:
+The following stay open after the fits of runs R1 and R6:
 
 - Only the max RC corner is fitted. The fast corner's hold estimate uses the
   same values, so it sees more capacitance and resistance than min RC
@@ -203,3 +201,62 @@ correlation. The following also stay open after the first fit:
   must be checked again once the fit is in the kit.
 - A routed database with open DRC violations carries shorts and detours
   that the extraction includes.
+
+6. Run R6 and adoption
+----------------------
+
+The fit was made again on run R6 (commit a8adefb), whose detailed route left
+152 router markers against R1's 1,054. The reference is the slow-corner
+SPEF that sign-off extracted from R6's final database, given to the script
+with ``-p``. The command was::
+
+   scripts/rc_fit.sh -n R6 -g R6/5_1_grt.odb -r R6/6_final.odb -p R6/signoff/cpmd/parasitics -o build/rc_r6
+
+It took 3 min 30 s. Its output ``rc_fit.tcl`` was copied unchanged to
+``kit/rc_fit.tcl``, from which ``kit/make_kit.tcl`` generates the kit's
+``rc.tcl``, so every run from commit 4265ff0 on estimates with these values.
+Table 6 gives them.
+
+.. table:: Table 6. Fit of run R6
+
+   =====  ==========  ========  ======  ======  ========  ======
+   layer  global um   C stock   C fit   C drt   R stock   R fit
+   =====  ==========  ========  ======  ======  ========  ======
+   met1   1,287,610   0.1724    0.1303  0.1880  0.8929    1.5822
+   met2   1,112,978   0.1362    0.1429  0.1754  0.8929    1.5399
+   met3   858,387     0.2150    0.2217  0.2337  0.1567    0.2469
+   met4   397,628     0.1481    0.2058  0.2057  0.1567    0.2523
+   mcon   275,330     n/a       n/a     n/a     9.2491    4.5654
+   via2   40,556      n/a       n/a     n/a     3.3688    1.8503
+   via3   12,579      n/a       n/a     n/a     0.3766    2.5083
+   =====  ==========  ========  ======  ======  ========  ======
+
+Units are those of Table 3. C drt is the capacitance fitted on the detailed
+route's own lengths. li1, met5, via and via4 keep the platform values.
+
+Table 7 gives the correlation of R6. The fitted values bring the slack of
+the worst endpoints close to extraction (mean bias -0.06 ns against
+-0.20 ns with the platform values), but the capacitance target is still
+missed, so ``rc_fit.sh`` ends with::
+
+   rc_fit: FAIL, fit: 45.3% of nets within 8% at slow, 90% needed; 1 of the 200 worst endpoints differ by more than 250 ps
+
+.. table:: Table 7. Correlation with extraction, run R6
+
+   ===========================================  ========  ========  ========
+   figure                                       target    stock     fit
+   ===========================================  ========  ========  ========
+   nets over 100 um, wire C within 8%, slow     90%       38.7%     45.3%
+   same, typical                                90%       43.4%     54.5%
+   total C within 8%, slow                      n/a       58.5%     65.3%
+   200 worst endpoints within 250 ps            200       110       199
+   largest slack difference (ns)                0.25      0.521     0.254
+   mean slack difference, bias (ns)             n/a       -0.204    -0.060
+   WNS at global route (ns)                     n/a       -0.053    0.120
+   WNS after extraction (ns)                    n/a       0.137     0.137
+   ===========================================  ========  ========  ========
+
+The worst endpoints by difference are the ``u_ctrl/slot_gain`` registers,
+whose global-route slack is 0.25 ns lower than extracted. The capacitance
+spread per net (5 to 95% of the ratio over 0.37 wide) remains the cause of
+the missed capacitance target, as in R1. The targets themselves are open.

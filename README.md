@@ -33,7 +33,7 @@ in both modes at every corner (runs/route_r6.rst).
 | electrical slew | at most 0.75 ns | 838 pins at ss, 6 at tt, none at ff; worst 1.547 ns | run R6 |
 | power, IR drop | drop within 3% | 191.7 mW; 0.63% | run R6 |
 | global-route overflow | none | 0 | run R6 |
-| RC correlation | 200 worst within 250 ps; 90% of nets over 100 um within 8% | 191 of 200; 44.5% (fitted, not adopted) | run R1, runs/rc_fit.rst |
+| RC correlation | 200 worst within 250 ps; 90% of nets over 100 um within 8% | 199 of 200; 45.3% (fit of R6, in the kit from 4265ff0) | run R6, runs/rc_fit.rst |
 | margin table | every extracted failure under every earlier margin | passes, no endpoint fails after extraction | run R6, runs/margin_table.rst |
 | outline | 1.4:1, 46% of the open area | 2,269.64 x 1,621.12 um, 46.45% | RTL freeze, scripts/measure.sh on run R6 |
 | scan | 8 chains, every flop | 8 chains of 1,375 to 1,376, 11,005 flops, 1 lockup; shift simulation passes | run R6, scripts/scan_shift.sh |
