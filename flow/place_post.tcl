@@ -19,11 +19,13 @@ foreach entry [capture_registers $block] {
 # ------------------------------------------------------------------------------
 
 source [file join $flow_dir scan_stitch.tcl]
+log_cmd estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
 # SRAM pin buffers
 # ------------------------------------------------------------------------------
 
+# insert_buffer stops on parasitics older than the stitching (EST-0104)
 source [file join $flow_dir macro_buffers.tcl]
 log_cmd estimate_parasitics -placement
 
