@@ -53,7 +53,8 @@ first-grt_inputs = $(FLOW_COMMON) flow/grt_pre.tcl flow/padding.tcl flow/first_r
                    flow/congestion.tcl flow/congestion_image.py
 cts_inputs       = $(FLOW_COMMON) $(FLOW_CTS) flow/cts_pre.tcl flow/cts_post.tcl flow/buffer_chains.tcl \
                    flow/clock_tree.tcl flow/padding.tcl flow/margin_report.tcl
-grt_inputs       = $(FLOW_COMMON) $(FLOW_CTS) $(FLOW_GRT) flow/grt_pre.tcl flow/grt_post.tcl flow/buffer_chains.tcl \
+grt_inputs       = $(FLOW_COMMON) $(FLOW_CTS) $(FLOW_GRT) flow/global_route.tcl flow/grt_pre.tcl flow/grt_post.tcl \
+                   flow/buffer_chains.tcl \
                    flow/grt_clock_diodes.tcl flow/clock_diodes.tcl flow/clock_tree.tcl flow/grt_repair.tcl \
                    flow/padding.tcl flow/margin_report.tcl
 route_inputs     = $(FLOW_COMMON) $(FLOW_CTS) $(FLOW_GRT) $(FLOW_ROUTE)
@@ -133,7 +134,7 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
 	touch $@
 
 $(STAMPS)/grt.done: $(STAMPS)/grt.hash $(STAMPS)/cts.done
-	$(ORFS) do-5_1_grt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_clock_diodes.tcl RUN_LOG_NAME_STEM=5_1_grt_clock_diodes
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
 	touch $@
