@@ -5,19 +5,21 @@
 # The clock structure of cpmd (specification, Clocking):
 #   - core_clk and axil_clk enter on the west edge. Each gets a root buffer
 #     beside its pin, so that the wire to the trunk is driven by a clock
-#     buffer and not by the outside driver.
+#     buffer and not by the outside driver. A tree top farther than
+#     trunk_span from the root buffer is reached through trunk buffers.
 #   - core_clk feeds the ungated control registers and six clock gates
 #     (front, bmu, fwd, train, out, ram). The tree builder gives each gated
-#     clock its own tree.
-#   - The SRAM clock pins are taken off ram_clk before the tree is built and
-#     hung beside the leaf of the ram_clk register tree nearest to each pin,
-#     on a twin of that leaf's driver fed from the same net, so that each
-#     macro is clocked with the registers around it.
-#   - Each group of sinks (the ungated core_clk registers, each gated clock,
-#     the axil_clk registers) is then brought to one mean insertion delay at
-#     the slow corner by a chain of clock buffers at the group's root. The
-#     axil_clk group is brought to the core_clk insertion delay, since
-#     axil_clk is divided from core_clk outside the block with aligned edges.
+#     clock its own tree and places each gate beside its tree's root.
+#   - The SRAM clock pins are taken off ram_clk before the tree is built.
+#     Each is then fed from the ram_clk register tree through a short path
+#     of clock buffers whose last buffer sits beside the macro pin, with the
+#     tap and length chosen so that the macro is clocked with the registers
+#     of that clock.
+#   - The early core_clk groups (the ungated registers, each gated clock) are
+#     brought to the latest group mean by sized buffers at their roots, and
+#     the axil_clk group to the mean of every core_clk sink by a chain of
+#     clock buffers, at the slow corner. axil_clk is divided from core_clk
+#     outside the block with aligned edges.
 #
 # These procedures are shared by the clock-tree hooks and the clock report,
 # which source this file inside a procedure, hence the global names.
@@ -27,8 +29,18 @@ namespace eval cpmd_clk {
   variable root_cell    sky130_fd_sc_hd__clkbuf_16
   variable clock_ports  {core_clk axil_clk}
   variable sram_cell    sky130_fd_sc_hd__clkbuf_4
+  variable span_cell    sky130_fd_sc_hd__clkbuf_16
+  variable sram_span    350.0
+  variable sram_near    40.0
+  variable sram_step    0.30
+  variable sram_slew    0.20
+  variable pin_gap      3.0
+  variable trunk_span   700.0
   variable split_cell   sky130_fd_sc_hd__clkbuf_4
   variable tolerance    0.10
+  variable tree_slew    0.35
+  variable size_cells   {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+                         sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
   variable chains
 }
 
@@ -258,17 +270,77 @@ proc cpmd_clk::drop_chain_buffer {g} {
   refresh
 }
 
-# Bring every group to the latest core_clk group's mean insertion delay with
-# chains of clock buffers at the group roots, axil_clk included. Round 1 adds
-# one buffer to each early group to learn its step; round 2 adds the rest;
-# round 3 trims by one buffer where a group ends more than half a step off.
-# Cells are legalized before each measurement, since the chain buffers are
+# Sink pins of every core_clk group, macros included
+proc cpmd_clk::core_pins {} {
+  set pins {}
+  dict for {g group_pins} [groups] {
+    if {$g ne "axil_clk" && ![string match gate:* $g]} {
+      lappend pins {*}$group_pins
+    }
+  }
+  return $pins
+}
+
+# Worst slew at the loads of the nets that the given cells drive
+proc cpmd_clk::load_slew {insts} {
+  set worst 0.0
+  foreach inst $insts {
+    foreach net [output_nets $inst] {
+      foreach load [input_loads $net] {
+        set s [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max]
+        if {$s ne "" && $s > $worst} {
+          set worst $s
+        }
+      }
+    }
+  }
+  return $worst
+}
+
+# Give the cells one clock buffer size, the one that brings the group mean
+# nearest to the target while the slew it drives stays under tree_slew
+proc cpmd_clk::size_cells {insts pins target} {
+  variable size_cells
+  variable tree_slew
+  set best ""
+  foreach cell $size_cells {
+    foreach inst $insts {
+      replace_cell [$inst getName] $cell
+    }
+
+    # A swap leaves the wire estimates of its nets inconsistent
+    refresh
+    set mean [lindex [stats $pins] 1]
+    set error [expr {abs($mean - $target)}]
+    if {[load_slew $insts] <= $tree_slew && ($best eq "" || $error < [lindex $best 1])} {
+      set best [list $cell $error $mean]
+    }
+  }
+  if {$best eq ""} {
+    set best [list [lindex $size_cells end] 0 0]
+  }
+  foreach inst $insts {
+    replace_cell [$inst getName] [lindex $best 0]
+  }
+  refresh
+  return [lindex $best 2]
+}
+
+# Bring the core_clk groups to the latest group mean with sized buffers at
+# each early group's root, then axil_clk to the mean of every core_clk sink.
+# The axil_clk group starts some 3 ns early, so it takes a chain: round 1 adds
+# one buffer to learn the step, round 2 the rest, round 3 trims by one buffer
+# where the group ends more than half a step off, and the last buffer is then
+# sized. Cells are legalized before each measurement, since the buffers are
 # inserted on one spot and spread out when legalized.
 proc cpmd_clk::balance {} {
   variable tolerance
   variable chains
   array unset chains
   set means [report "before balancing"]
+  set roots [roots]
+
+  # Core groups
   set core_means {}
   dict for {g mean} $means {
     if {$g ne "axil_clk"} {
@@ -276,70 +348,94 @@ proc cpmd_clk::balance {} {
     }
   }
   set target [tcl::mathfunc::max {*}$core_means]
-  puts [format "Balancing to %.3f ns" $target]
-  set roots [roots]
-  set step [dict create]
-  foreach round {1 2 3 4} {
-    set added [dict create]
-    dict for {g its} $roots {
-      if {![dict exists $means $g]} {
-        continue
+  puts [format "Core groups to %.3f ns" $target]
+  set groups [groups]
+  set sized 0
+  dict for {g mean} $means {
+    if {$g eq "axil_clk" || $target - $mean <= $tolerance || ![dict exists $roots $g]} {
+      continue
+    }
+    set by_net [dict create]
+    foreach it [dict get $roots $g] {
+      dict lappend by_net [[$it getNet] getName] $it
+    }
+    set pins [dict get $groups $g]
+    set new $mean
+    set count 0
+    while {$target - $new > $tolerance && $count < 8} {
+      set added {}
+      dict for {net its} $by_net {
+        lappend added [[ord::get_db_block] findInst [add_chain_buffer $its clkgroup]]
       }
-      if {![info exists chains($g)]} {
-        set chains($g) {}
-      }
-      set deficit [expr {$target - [dict get $means $g]}]
-      set d [expr {[dict exists $step $g] ? [dict get $step $g] : 0.2}]
-      if {$round == 1} {
-        set n [expr {$deficit > $tolerance ? 1 : 0}]
-      } else {
-        set n [expr {int(round($deficit / $d))}]
-      }
-      while {$n < 0 && [llength $chains($g)]} {
-        drop_chain_buffer $g
-        incr n
-      }
-      set n [expr {max($n, 0)}]
-      dict set added $g $n
-
-      # Load pins on one net take one chain
       set by_net [dict create]
-      foreach it $its {
-        dict lappend by_net [[$it getNet] getName] $it
+      foreach inst $added {
+        dict set by_net [[$inst findITerm A] getNet] [list [$inst findITerm A]]
       }
-      for {set i 0} {$i < $n} {incr i} {
-        dict for {net pins} $by_net {
-          lappend chains($g) [add_chain_buffer $pins clkdelay]
-        }
-      }
+      refresh
+      set new [size_cells $added $pins $target]
+      incr count
+      incr sized [llength $added]
+    }
+    puts [format "  %-26s %8.3f -> %8.3f ns, %d levels of buffers" $g $mean $new $count]
+  }
+  if {$sized} {
+    detailed_placement
+    refresh
+  }
+
+  # axil_clk
+  set core [lindex [stats [core_pins]] 1]
+  set pins [dict get [groups] axil_clk]
+  set mean [lindex [stats $pins] 1]
+  set its [dict get [roots] axil_clk]
+  set chains(axil_clk) {}
+  set step 0.2
+  puts [format "axil_clk to the core_clk mean of %.3f ns" $core]
+  foreach round {1 2 3} {
+    set deficit [expr {$core - $mean}]
+    if {$round == 1} {
+      set n [expr {$deficit > $tolerance ? 1 : 0}]
+    } else {
+      set n [expr {int(round($deficit / $step))}]
+    }
+    while {$n < 0 && [llength $chains(axil_clk)] > 1} {
+      drop_chain_buffer axil_clk
+      incr n
+    }
+    set n [expr {max($n, 0)}]
+    for {set i 0} {$i < $n} {incr i} {
+      set its [dict get [roots] axil_clk]
+      lappend chains(axil_clk) [add_chain_buffer $its clkdelay]
     }
     detailed_placement
     refresh
-    set new [report "after balancing round $round"]
-
-    # Step of one chain buffer, legalized, from the rounds that added some
-    dict for {g n} $added {
-      if {$n > 0 && [dict exists $new $g]} {
-        set d [expr {([dict get $new $g] - [dict get $means $g]) / $n}]
-        if {$d > 0.02} {
-          dict set step $g $d
-        }
-      }
+    set new [lindex [stats $pins] 1]
+    if {$n > 0 && ($new - $mean) / $n > 0.02} {
+      set step [expr {($new - $mean) / $n}]
     }
-    set means $new
+    set mean $new
+    puts [format "  round %d: %d buffers, %.3f ns" $round [llength $chains(axil_clk)] $mean]
   }
-  set n 0
-  foreach g [array names chains] {
-    incr n [llength $chains($g)]
+  if {[llength $chains(axil_clk)]} {
+    set last [[ord::get_db_block] findInst [lindex $chains(axil_clk) end]]
+    set mean [size_cells [list $last] $pins $core]
+    detailed_placement
+    refresh
   }
-  puts "Clock delay chain buffers: $n"
-  return $n
+  set core [lindex [stats [core_pins]] 1]
+  set mean [lindex [stats $pins] 1]
+  puts [format "axil_clk %.3f ns against core_clk %.3f ns (%+.3f ns), %d chain buffers, %d group buffers" \
+          $mean $core [expr {$mean - $core}] [llength $chains(axil_clk)] $sized]
+  return [expr {[llength $chains(axil_clk)] + $sized}]
 }
 
-# Root buffer beside each clock pin
+# Root buffer beside each clock pin, and a trunk of clock buffers from it to
+# every tree top farther than trunk_span, so that no net of the trunk is
+# longer than that
 proc cpmd_clk::add_root_buffers {} {
   variable clock_ports
   variable root_cell
+  variable trunk_span
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -348,8 +444,37 @@ proc cpmd_clk::add_root_buffers {} {
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set x [expr {max([$box xMax], [$core xMin]) / double($dbu) + 2.0}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set loads {}
+    foreach it [input_loads [$bterm getNet]] {
+      if {![is_dummy [$it getInst]]} {
+        lappend loads $it
+      }
+    }
     insert_buffer -net [get_nets $port] -buffer_cell $root_cell -location [list $x $y] \
       -buffer_name clkroot_$port -net_name clkroot_${port}_net
+
+    # Trunk
+    foreach it $loads {
+      lassign [$it getAvgXY] ok lx ly
+      set lx [expr {$lx / double($dbu)}]
+      set ly [expr {$ly / double($dbu)}]
+      set d [expr {abs($lx - $x) + abs($ly - $y)}]
+      set n [expr {int(ceil($d / $trunk_span)) - 1}]
+      set load [get_pins [[$it getInst] getName]/[[$it getMTerm] getName]]
+      set net_iterm $it
+      for {set i $n} {$i >= 1} {incr i -1} {
+        set f [expr {double($i) / ($n + 1)}]
+        set loc [off_macros [expr {$x + ($lx - $x) * $f}] [expr {$y + ($ly - $y) * $f}]]
+        insert_buffer -buffer_cell $root_cell -load_pins $load -location $loc \
+          -buffer_name clktrunk -net_name clktrunk_net
+        set inst [[[$net_iterm getNet] getFirstOutput] getInst]
+        set net_iterm [$inst findITerm A]
+        set load [get_pins [$inst getName]/A]
+      }
+      if {$n > 0} {
+        puts [format "  %s trunk to %s: %.0f um, %d buffers" $port [[$it getInst] getName] $d $n]
+      }
+    }
   }
 }
 
@@ -374,96 +499,249 @@ proc cpmd_clk::detach_sram_clocks {} {
   puts "SRAM clock pins taken off their nets: [llength $sram_pins]"
 }
 
-# Hang each SRAM clock pin on the nearest leaf of the tree below its own
-# former net's driver, where the registers of that clock are
+# Height of every repeater below a net: the number of tree cells from it to
+# the registers, itself included. Returns a dict instance name -> height.
+proc cpmd_clk::heights {root} {
+  set order {}
+  set todo [list $root]
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach load [input_loads $net] {
+      set inst [$load getInst]
+      if {[is_repeater $inst]} {
+        lappend order $inst
+        lappend todo {*}[output_nets $inst]
+      }
+    }
+  }
+  set height [dict create]
+  foreach inst [lreverse $order] {
+    set h 1
+    foreach net [output_nets $inst] {
+      foreach load [input_loads $net] {
+        set name [[$load getInst] getName]
+        if {[dict exists $height $name]} {
+          set h [expr {max($h, [dict get $height $name] + 1)}]
+        }
+      }
+    }
+    dict set height [$inst getName] $h
+  }
+  return $height
+}
+
+# Spot beside a macro pin, outside the macro and its pin halo
+proc cpmd_clk::beside_pin {iterm} {
+  variable pin_gap
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] ok px py
+  set box [[$iterm getInst] getBBox]
+  set gaps [list [expr {$px - [$box xMin]}] [expr {[$box xMax] - $px}] \
+                 [expr {$py - [$box yMin]}] [expr {[$box yMax] - $py}]]
+  set side [lsearch $gaps [tcl::mathfunc::min {*}$gaps]]
+  set x [expr {double($px) / $dbu}]
+  set y [expr {double($py) / $dbu}]
+  switch $side {
+    0 { set x [expr {[$box xMin] / double($dbu) - $pin_gap - 6.0}] }
+    1 { set x [expr {[$box xMax] / double($dbu) + $pin_gap}] }
+    2 { set y [expr {[$box yMin] / double($dbu) - $pin_gap - 3.0}] }
+    3 { set y [expr {[$box yMax] / double($dbu) + $pin_gap}] }
+  }
+  return [list $x $y]
+}
+
+# A point inside a macro is moved to the nearest macro edge, so that the
+# legalizer does not carry the cell far off its path
+proc cpmd_clk::off_macros {x y} {
+  variable pin_gap
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / double($dbu) - $pin_gap}]
+    set x1 [expr {[$box xMax] / double($dbu) + $pin_gap}]
+    set y0 [expr {[$box yMin] / double($dbu) - $pin_gap}]
+    set y1 [expr {[$box yMax] / double($dbu) + $pin_gap}]
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] d x y
+    }
+  }
+  return [list $x $y]
+}
+
+# Hang each SRAM clock pin on the tree below its own former net, through a
+# path of buffers that starts beside a tree buffer, fed from that buffer's
+# input net, and ends beside the macro pin, so that the last net is a few um
+# long. The buffers are spread evenly along the line from the tap to the pin
+# at no more than sram_span apart, and a spot inside a macro goes to its
+# edge, which can stretch a span (up to 590 um seen). The tap and the
+# number of buffers are chosen so that the pin's predicted arrival, the tap's
+# arrival plus sram_step for each buffer, comes within half a step of the
+# mean arrival of the registers of that clock with the fewest buffers.
 proc cpmd_clk::attach_sram_clocks {} {
   variable sram_cell
+  variable span_cell
+  variable sram_span
+  variable sram_near
+  variable sram_step
   set block [ord::get_db_block]
-  set pending {}
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set prop [odb::dbStringProperty_find $block cpmd_sram_clock_pins]
   if {$prop eq "NULL"} {
     utl::error FLW 943 "The SRAM clock pins were not taken off before the tree"
   }
   set sram_pins [$prop getValue]
   odb::dbProperty_destroy $prop
+
+  set pending {}
   foreach entry $sram_pins {
     lassign $entry iname pname nname
-    set inst [$block findInst $iname]
-    set it [$inst findITerm $pname]
-    set root [$block findNet $nname]
-    # Leaf nets: nets of the tree below the root that drive registers
-    set leaves {}
-    set todo [list $root]
-    while {[llength $todo]} {
-      set net [lindex $todo 0]
-      set todo [lrange $todo 1 end]
-      set has_sink 0
-      foreach load [input_loads $net] {
-        set li [$load getInst]
-        if {[is_dummy $li]} {
-          continue
+    set it [[$block findInst $iname] findITerm $pname]
+    set height [heights [$block findNet $nname]]
+    lassign [beside_pin $it] qx qy
+
+    # Registers of this clock
+    set sinks {}
+    dict for {name h} $height {
+      if {$h == 1} {
+        foreach net [output_nets [$block findInst $name]] {
+          foreach load [input_loads $net] {
+            if {![is_dummy [$load getInst]]} {
+              lappend sinks [[$load getInst] getName]/[[$load getMTerm] getName]
+            }
+          }
         }
-        if {[is_repeater $li]} {
-          lappend todo {*}[output_nets $li]
-        } else {
-          set has_sink 1
-        }
-      }
-      if {$has_sink} {
-        lappend leaves $net
       }
     }
-    lassign [$it getAvgXY] ok px py
-    set best ""
-    set best_d 1e18
-    foreach net $leaves {
-      set drv [$net getFirstOutput]
-      if {$drv eq "NULL"} {
+    set target [lindex [stats $sinks] 1]
+
+    set best {}
+    dict for {name h} $height {
+      set inst [$block findInst $name]
+      lassign [[$inst findITerm A] getAvgXY] ok ax ay
+      set d [expr {abs($ax / double($dbu) - $qx) + abs($ay / double($dbu) - $qy)}]
+      set arrival [get_property [get_pins $name/A] arrival_max_rise]
+      if {$arrival eq ""} {
         continue
       }
-      lassign [$drv getAvgXY] ok dx dy
-      set d [expr {abs($dx - $px) + abs($dy - $py)}]
-      if {$d < $best_d} {
-        set best_d $d
-        set best $net
+      set fewest [expr {$d <= $sram_near ? 1 : 1 + int(ceil($d / $sram_span))}]
+      set cells [expr {max($fewest, int(round(($target - $arrival) / $sram_step)))}]
+      set error [expr {abs($arrival + $cells * $sram_step - $target)}]
+      if {$error <= $sram_step / 2} {
+        set key [list 0 $cells $error]
+      } else {
+        set key [list 1 $error $cells]
+      }
+      if {$best eq "" || [key_less $key [lindex $best 1]]} {
+        set best [list $inst $key $cells $d]
       }
     }
     if {$best eq ""} {
-      utl::error FLW 942 "No leaf of $nname for $iname/$pname"
+      utl::error FLW 942 "No tree buffer below $nname for $iname/$pname"
     }
-    # The pin gets a leaf of its own: a twin of the nearest leaf's driver,
-    # placed beside that driver and fed from the same net, so that the
-    # macro's clock passes the same kind of buffer from the same point as
-    # the registers around it. The long wire to the macro edge is then on
-    # the twin's own net, neither on the register leaf (its slew) nor on the
-    # net above (the arrival of every leaf there).
-    # Where the leaf is driven by the clock gate itself, the pin gets a
-    # clock buffer of its own on that leaf, beside the gate.
-    set leaf_driver [[$best getFirstOutput] getInst]
-    if {[is_repeater $leaf_driver]} {
-      $it connect [[$leaf_driver findITerm A] getNet]
-      set cell [[$leaf_driver getMaster] getName]
-    } else {
-      $it connect $best
-      set cell $sram_cell
+    lassign $best tap key cells d
+    lassign [[$tap findITerm A] getAvgXY] ok ax ay
+    set ax [expr {$ax / double($dbu)}]
+    set ay [expr {$ay / double($dbu)}]
+
+    # Buffer spots from the pin back to the tap, with their cells
+    set spots {}
+    for {set i [expr {$cells - 1}]} {$i >= 0} {incr i -1} {
+      if {$cells == 1} {
+        set spot [list $qx $qy]
+      } else {
+        set f [expr {double($i) / ($cells - 1)}]
+        set spot [off_macros [expr {$ax + ($qx - $ax) * $f}] [expr {$ay + ($qy - $ay) * $f}]]
+      }
+      if {$i == $cells - 1} {
+        set cell $sram_cell
+      } elseif {$i == 0} {
+        set cell [[$tap getMaster] getName]
+      } else {
+        set cell $span_cell
+      }
+      lappend spots [list $spot $cell]
     }
-    set box [$leaf_driver getBBox]
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set loc [list [expr {[$box xMax] / double($dbu) + 1.0}] [expr {[$box yMin] / double($dbu)}]]
-    lappend pending [list $it $loc $cell]
-    puts [format "  %s/%s on a twin of %s (%s), %.1f um from the pin" $iname $pname \
-            [$leaf_driver getName] [[$leaf_driver getMaster] getName] [expr {$best_d / double($dbu)}]]
+    lappend pending [list $it [[$tap findITerm A] getNet] $spots $target]
+    puts [format "  %s/%s below %s, %.1f um away, through %d buffers, %.2f ns predicted against %.2f ns" \
+            $iname $pname [$tap getName] $d $cells \
+            [expr {[get_property [get_pins [$tap getName]/A] arrival_max_rise] + $cells * $sram_step}] $target]
   }
 
   # Buffers are inserted once every pin is joined, since insert_buffer needs
   # the wire estimates that the direct joins leave stale
-  refresh
   foreach entry $pending {
-    lassign $entry it loc cell
-    set pin [get_pins [[$it getInst] getName]/[[$it getMTerm] getName]]
-    insert_buffer -buffer_cell $cell -load_pins $pin -location $loc \
-      -buffer_name clksram -net_name clksram_net
+    lassign $entry it net
+    $it connect $net
   }
+  refresh
+  set lasts {}
+  foreach entry $pending {
+    lassign $entry it net spots target
+    set load [get_pins [[$it getInst] getName]/[[$it getMTerm] getName]]
+    set net_iterm $it
+    foreach spot $spots {
+      lassign $spot loc cell
+      insert_buffer -buffer_cell $cell -load_pins $load -location $loc \
+        -buffer_name clksram -net_name clksram_net
+      set inst [[[$net_iterm getNet] getFirstOutput] getInst]
+      if {$net_iterm eq $it} {
+        lappend lasts [list $inst [[$it getInst] getName]/[[$it getMTerm] getName] $target]
+      }
+      set net_iterm [$inst findITerm A]
+      set load [get_pins [$inst getName]/A]
+    }
+  }
+
+  # The buffer beside each pin is sized for the arrival nearest the target
+  variable size_cells
+  variable sram_slew
+  refresh
+  set trials [dict create]
+  foreach cell $size_cells {
+    foreach entry $lasts {
+      replace_cell [[lindex $entry 0] getName] $cell
+    }
+    refresh
+    foreach entry $lasts {
+      lassign $entry inst pin target
+      if {[get_property [get_pins $pin] slew_max] <= $sram_slew} {
+        dict set trials $pin $cell [expr {abs([get_property [get_pins $pin] arrival_max_rise] - $target)}]
+      }
+    }
+  }
+  foreach entry $lasts {
+    lassign $entry inst pin target
+    set best [lindex $size_cells end]
+    if {[dict exists $trials $pin]} {
+      set best [lindex [lsort -real -stride 2 -index 1 [dict get $trials $pin]] 0]
+    }
+    replace_cell [$inst getName] $best
+  }
+  refresh
+  foreach entry $lasts {
+    lassign $entry inst pin target
+    puts [format "  %-28s %-28s %6.3f ns against %6.3f ns" $pin [[$inst getMaster] getName] \
+            [get_property [get_pins $pin] arrival_max_rise] $target]
+  }
+}
+
+# Order of tap keys: reachable first, then lowest, then nearest
+proc cpmd_clk::key_less {a b} {
+  foreach x $a y $b {
+    if {$x < $y} {
+      return 1
+    }
+    if {$x > $y} {
+      return 0
+    }
+  }
+  return 0
 }
 
 # Sinks whose clock edge is slow at ss get a buffer of their own net, placed

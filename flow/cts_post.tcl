@@ -4,24 +4,25 @@
 
 source [file join [file dirname [info script]] clock_tree.tcl]
 
-# Root buffers at the clock pins, SRAM clock pins on the ram_clk register
-# tree. The pins are joined in the database directly, which leaves the wire
-# estimates stale, so they are estimated afresh below.
-cpmd_clk::add_root_buffers
-cpmd_clk::attach_sram_clocks
-
 # Port budgets count from the mean clock arrival, which only exists once the
 # tree is built, so the functional SDC is read again with the tree marked
 # built. Scan enable and test mode are left free, so that the shift paths get
 # hold repair too.
+cpmd_clk::add_root_buffers
 set ::clock_tree_built 1
 source $::env(CPMD_FUNC_SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
 cpmd_clk::refresh
 
-# Far sinks off their leaves, then every group to one insertion delay at the
-# slow corner. The slew limit at ss is the clock-pin limit of 150 ps at
-# typical, scaled by 1.5 between the corners and less a margin for routing.
+# SRAM clock pins on the ram_clk register tree, through buffers that end
+# beside each macro pin and arrive with the registers of that clock
+cpmd_clk::attach_sram_clocks
+cpmd_clk::refresh
+
+# Far sinks off their leaves, then the core_clk groups to one insertion delay
+# and axil_clk to the mean of every core_clk sink, at the slow corner. The
+# slew limit at ss is the clock-pin limit of 150 ps at typical, scaled by 1.5
+# between the corners and less a margin for routing.
 cpmd_clk::split_slow_leaves 0.20
 cpmd_clk::refresh
 cpmd_clk::balance

@@ -11,6 +11,9 @@ from pathlib import Path
 # against 0.375 ns). Inside the block the two trees are held to the same bound.
 BALANCE_NS = 0.25
 
+# Every SRAM clock pin is driven by a buffer beside the macro
+SRAM_DRIVER_UM = 50.0
+
 CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
 MODES = ["func", "shift"]
 
@@ -55,6 +58,8 @@ def main():
 
     worst = 0.0
     worst_at = ""
+    farthest = 0.0
+    farthest_at = ""
     over = []
     limits = set()
     for corner in CORNERS:
@@ -74,6 +79,9 @@ def main():
                 number(row, "core_clk_reported_skew_ns", where), number(row, "axil_clk_reported_skew_ns", where),
                 number(row, "worst_sink_slew_ns", where), number(row, "worst_tree_slew_ns", where),
                 number(row, "seconds", where)))
+            away = number(row, "sram_driver_um", where)
+            if away > farthest or not farthest_at:
+                farthest, farthest_at = away, where
             limits.add(row.get("clock_path_limit_ns", "?"))
             if number(row, "slew_over_limit", where) > 0:
                 over.append(f"{int(number(row, 'slew_over_limit', where))} pins at {where}")
@@ -86,8 +94,11 @@ def main():
         print("  The SDCs set no clock-path slew limit, so clock slew is listed for information only.")
     print()
 
+    print(f"SRAM clock drivers: farthest {farthest:.1f} um from its macro pin, bound {SRAM_DRIVER_UM:.0f} um")
     if over:
         fail("clock-path slew over the SDC limit: " + ", ".join(over))
+    if farthest > SRAM_DRIVER_UM:
+        fail(f"an SRAM clock pin is driven from {farthest:.1f} um away at {farthest_at}")
     verdict = "PASS" if abs(worst) <= BALANCE_NS else "FAIL"
     print(f"clocks: {verdict}, largest axil_clk mean minus core_clk mean {worst:+.3f} ns at {worst_at}, "
           f"bound {BALANCE_NS:.2f} ns")

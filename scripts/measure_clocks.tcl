@@ -311,6 +311,72 @@ if {$limit eq ""} {
     puts [format "    %8.3f ns  %s" {*}$entry]
   }
 }
+# ==============================================================================
+# Worst clock nets and SRAM clock drivers
+# ==============================================================================
+
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set nets {}
+dict for {port entries} $tree {
+  foreach entry $entries {
+    lassign $entry pin kind
+    if {$kind ne "driver"} {
+      continue
+    }
+    set iterm [$block findITerm $pin]
+    set net [$iterm getNet]
+    set worst 0.0
+    set xs {}
+    set ys {}
+    foreach load [$net getITerms] {
+      lassign [$load getAvgXY] ok x y
+      lappend xs $x
+      lappend ys $y
+      if {[$load isInputSignal]} {
+        set slew [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max]
+        if {$slew ne "" && $slew > $worst} {
+          set worst $slew
+        }
+      }
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    lappend nets [list $worst $span [expr {[llength $xs] - 1}] [[[$iterm getInst] getMaster] getName] [$net getName]]
+  }
+}
+puts ""
+puts [format "  %-10s %10s %7s  %-28s %s" "load slew" "HPWL um" fanout driver "worst ten clock nets"]
+foreach entry [lrange [lsort -real -decreasing -index 0 $nets] 0 9] {
+  puts [format "  %7.3f ns %10.1f %7d  %-28s %s" {*}$entry]
+}
+
+set farthest 0.0
+puts ""
+puts [format "  %-28s %-28s %8s %9s %9s" "SRAM clock pin" driver "um away" "slew ns" "arrival"]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![string match clk* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "no driver on [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    lassign [$iterm getAvgXY] ok px py
+    lassign [$driver getAvgXY] ok dx dy
+    set away [expr {(abs($px - $dx) + abs($py - $dy)) / double($dbu)}]
+    set farthest [expr {max($farthest, $away)}]
+    set pin [$inst getName]/[[$iterm getMTerm] getName]
+    puts [format "  %-28s %-28s %8.1f %9.3f %9.3f" $pin [[$driver getInst] getName] $away \
+            [get_property [get_pins $pin] slew_max] [get_property [get_pins $pin] arrival_max_rise]]
+  }
+}
+dict set figures worst_net_slew_ns [lindex [lsort -real -decreasing -index 0 $nets] 0 0]
+dict set figures sram_driver_um $farthest
+
 dict set figures tree_pins $counted
 dict set figures worst_tree_slew_ns [lindex $worst_tree 0]
 dict set figures worst_sink_slew_ns [lindex $worst_sink 0]
