@@ -589,26 +589,52 @@ Clock tree
 
 Both clocks enter on the west edge, and each pin drives a clkbuf_16 placed
 beside it, so that the wire to the trunk is driven by a clock buffer rather
-than by the outside driver. ``core_clk`` clocks the ungated control
-registers directly and the six unit clocks through their clock gates. Each
-unit clock gets a tree of its own from the tree builder, with the kit's
-clkbuf cells and the clock nets on met3 and met4.
+than by the outside driver. A tree top more than 700 um from its root buffer
+is reached through clkbuf_16 trunk buffers. ``core_clk`` clocks the ungated
+control registers directly and the six unit clocks through their clock
+gates. Each unit clock gets a tree of its own from the tree builder, which
+places each gate beside the root of its tree, with the kit's clkbuf cells
+and the clock nets on met3 and met4.
 
-The SRAM clock pins are taken off ``ram_clk`` while the tree is built and are
-then joined to the nearest leaf of the ``ram_clk`` register tree, so that a
-macro is clocked with the registers that exchange data with it. The tree
-builder would otherwise give the macros a tree of their own with its own
-insertion delay.
+The SRAM clock pins are taken off ``ram_clk`` while the tree is built. Each
+pin is then fed from the ``ram_clk`` register tree through a short path of
+clock buffers. The first buffer stands beside a buffer of that tree and is
+fed from the same net, the last one is placed beside the macro pin, and the
+buffers between are at most 350 um apart. The tap and the number of buffers
+are chosen so that the pin arrives with the ``ram_clk`` registers, so a
+macro is clocked with the registers that exchange data with it.
 
-Every group of sinks (the ungated ``core_clk`` registers, each unit clock
-and ``axil_clk``) is then brought to one mean insertion delay at
-ss_100C_1v60, the latest of the ``core_clk`` groups, by a chain of clkbuf_2
-at the group's root. ``axil_clk`` is balanced to the ``core_clk`` insertion
-delay in this way, since the two clocks are timed together. The residue
-between group means is about one clkbuf_2 step (0.2 ns), and the spread
-inside a group is the tree builder's. The clock gates' own clock pins arrive
-about 2 ns before the registers, which the enable paths from the slot
-scheduler must absorb within the cycle.
+The early ``core_clk`` groups (the ungated registers and each unit clock)
+are brought to the latest group mean by sized clock buffers at their roots.
+``axil_clk`` is then brought to the mean insertion delay of every
+``core_clk`` register and macro clock pin by a chain of clkbuf_2 at its
+root, since its 71 registers sit beside the pin and would otherwise be
+clocked about 3.3 ns early. Balancing is done at ss_100C_1v60. The clock
+gates' own clock pins arrive about 2.3 ns before the registers, which the
+enable paths from the slot scheduler must absorb within the cycle.
+
+The clock tree must meet the targets in Table 10 in both modes at every
+corner, on the extracted parasitics of the sign-off run, where
+``scripts/measure.sh`` holds them. The ``axil_clk`` bound is the 0.25 ns
+that the integrating level may leave between the two clock pins, which the
+SDC adds to the uncertainty between the clocks, so the two trees inside the
+block are held to the same bound. The insertion bound keeps the derate of
+the unshared clock paths (5% on each side, 0.5 ns over 5 ns) inside the
+0.8 ns setup margin held after the clock tree. The spread bound is that
+same margin, which a path between the earliest and the latest sink may use
+up. The means and the spread are taken over the rising arrivals at every
+register and macro clock pin of the clock, clock-gate pins excluded.
+
+.. table:: Table 10. Clock tree targets
+
+   ==========================================  ===============
+   Figure                                      Target
+   ==========================================  ===============
+   ``axil_clk`` mean minus ``core_clk`` mean   within 0.25 ns
+   ``core_clk`` mean insertion delay           at most 5.0 ns
+   ``core_clk`` spread, latest minus earliest  at most 0.8 ns
+   SRAM clock driver to macro pin              at most 50 um
+   ==========================================  ===============
 
 Resets
 ------
@@ -665,10 +691,10 @@ The die is a 1.4:1 rectangle with the long edge north. Starting utilization
 is the synthesized standard-cell area, scan flops included, over the core
 area open to standard cells. That area leaves out the macros, a 10 um halo on
 their sides without pin rows, and the routing channels along their pin
-rows. Table 10 derives the core from the planned cell area of 0.456 mm²
+rows. Table 11 derives the core from the planned cell area of 0.456 mm²
 and the macro sizes of the PDK.
 
-.. table:: Table 10. Core area
+.. table:: Table 11. Core area
 
    ====================================  ==================================  ===========
    Item                                  Derivation                          Area
@@ -684,10 +710,10 @@ and the macro sizes of the PDK.
 The macros cover 53% of the core. The exact outline is computed by the flow
 from the synthesized area by this rule. The RTL is frozen at commit 3bfbd55,
 whose netlist has 57,957 cells at synthesis with the scan flops counted.
-Table 11 gives the outline that the rule gives for it, which joins the limits
+Table 12 gives the outline that the rule gives for it, which joins the limits
 as a goal.
 
-.. table:: Table 11. Outline at RTL freeze
+.. table:: Table 12. Outline at RTL freeze
 
    ==========================  ======================
    Figure                      Value
@@ -713,9 +739,9 @@ Macro arrangement
 The macros stand in four columns along the south edge, turned 90 degrees so
 that their pin rows face east and west into channels that lead north. Each
 column is turned so that its busier pin row faces the logic that uses it.
-Table 12 gives the arrangement from west to east.
+Table 13 gives the arrangement from west to east.
 
-.. table:: Table 12. Macro columns
+.. table:: Table 13. Macro columns
 
    ======  ===========  ===========  =============  =====================================
    Column  Lower        Upper        Channel nets   Logic above and beside
@@ -780,10 +806,10 @@ margin at each earlier stage.
 Budgets
 =======
 
-Table 13 collects the budgets that verification and sign-off hold the design
+Table 14 collects the budgets that verification and sign-off hold the design
 to.
 
-.. table:: Table 13. Budgets
+.. table:: Table 14. Budgets
 
    ==============  ======================================  ===============================================
    Item            Budget                                  Measured by

@@ -29,4 +29,5 @@ the others on the design itself.
    ROM generator --check        one digit of the ROM table edited           exit 1
    model check --wrong-index    wrong index of the first symbol             sign check fails, exit 1
    flow margin report count     one endpoint's (MET) written (met)          FLW-0986 names the line, stage stops
+   clock balance bounds         core_clk spread at ss func set to 0.900 ns  FAIL, clock tree over its bounds, exit 1
    ===========================  ==========================================  ==================================================

@@ -14,6 +14,10 @@ BALANCE_NS = 0.25
 # Every SRAM clock pin is driven by a buffer beside the macro
 SRAM_DRIVER_UM = 50.0
 
+# Insertion and spread of core_clk (specification, Clock tree)
+INSERTION_NS = 5.0
+SPREAD_NS = 0.8
+
 CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
 MODES = ["func", "shift"]
 
@@ -61,6 +65,7 @@ def main():
     farthest = 0.0
     farthest_at = ""
     over = []
+    tree = []
     limits = set()
     for corner in CORNERS:
         for mode in MODES:
@@ -79,6 +84,11 @@ def main():
                 number(row, "core_clk_reported_skew_ns", where), number(row, "axil_clk_reported_skew_ns", where),
                 number(row, "worst_sink_slew_ns", where), number(row, "worst_tree_slew_ns", where),
                 number(row, "seconds", where)))
+            if core > INSERTION_NS:
+                tree.append(f"core_clk insertion {core:.3f} ns at {where}")
+            spread = number(row, "core_clk_skew_ns", where)
+            if spread > SPREAD_NS:
+                tree.append(f"core_clk spread {spread:.3f} ns at {where}")
             away = number(row, "sram_driver_um", where)
             if away > farthest or not farthest_at:
                 farthest, farthest_at = away, where
@@ -95,8 +105,11 @@ def main():
     print()
 
     print(f"SRAM clock drivers: farthest {farthest:.1f} um from its macro pin, bound {SRAM_DRIVER_UM:.0f} um")
+    print(f"core_clk bounds: insertion {INSERTION_NS:.1f} ns, spread {SPREAD_NS:.1f} ns at every corner and mode")
     if over:
         fail("clock-path slew over the SDC limit: " + ", ".join(over))
+    if tree:
+        fail("clock tree over its bounds: " + ", ".join(tree))
     if farthest > SRAM_DRIVER_UM:
         fail(f"an SRAM clock pin is driven from {farthest:.1f} um away at {farthest_at}")
     verdict = "PASS" if abs(worst) <= BALANCE_NS else "FAIL"
