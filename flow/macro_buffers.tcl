@@ -15,7 +15,7 @@ set core  [$block getCoreArea]
 
 set buffer_cell sky130_fd_sc_hd__buf_4
 set offset      [expr {round(($::env(CPMD_PIN_HALO_UM) + 3.0) * $dbu)}]
-set stagger     [expr {round(6.0 * $dbu)}]
+set stagger     [expr {round(3.5 * $dbu)}]
 
 set inputs  0
 set outputs 0
@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
       continue
     }
 
-    # Beside the pin edge, in three staggered columns so that legalization
+    # Beside the pin edge, in five staggered columns so that legalization
     # moves the buffers little
     set pin_box [$iterm getBBox]
     set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
     } else {
       set side E
     }
-    set column [expr {[dict get $count $side] % 3}]
+    set column [expr {[dict get $count $side] % 5}]
     dict incr count $side
     if {$side eq "W"} {
       set x [expr {[$box xMin] - $offset - $column * $stagger}]
@@ -55,7 +55,7 @@ foreach inst [$block getInsts] {
     set x [expr {max([$core xMin], min([$core xMax] - $stagger, $x))}]
     set location [list [expr {double($x) / $dbu}] [expr {double($pin_y) / $dbu}]]
 
-    set name [string trimright [string map {[ _ ] {}} $pin] _]
+    set name [string map {[ _ ] _} $pin]
     if {[$iterm isInputSignal]} {
       insert_buffer -buffer_cell $buffer_cell -load_pins [list [$inst getName]/$pin] \
         -location $location -buffer_name sram_in_$name -net_name sram_in_$name
@@ -66,8 +66,14 @@ foreach inst [$block getInsts] {
       incr outputs
     }
 
-    # The pin net stays as it is through every later repair
-    [$iterm getNet] setDoNotTouch 1
+    # The buffer stays through every later repair. Its net stays open to the
+    # antenna repair, since legalization can move the buffer up to about
+    # 200 um along the row where the address pins crowd (run R7).
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other getInst] ne $inst} {
+        [$other getInst] setDoNotTouch 1
+      }
+    }
   }
 }
 utl::info FLW 940 "Buffered $inputs SRAM inputs and $outputs SRAM outputs with $buffer_cell."
