@@ -57,7 +57,7 @@ grt_inputs       = $(FLOW_COMMON) $(FLOW_CTS) $(FLOW_GRT) flow/global_route.tcl 
                    flow/buffer_chains.tcl \
                    flow/grt_clock_diodes.tcl flow/clock_diodes.tcl flow/clock_tree.tcl flow/grt_repair.tcl \
                    flow/padding.tcl flow/margin_report.tcl
-route_inputs     = $(FLOW_COMMON) $(FLOW_CTS) $(FLOW_GRT) $(FLOW_ROUTE)
+route_inputs     = $(FLOW_COMMON) $(FLOW_CTS) $(FLOW_GRT) $(FLOW_ROUTE) flow/pin_edges.tcl
 finish_inputs    = $(FLOW_COMMON) $(FLOW_CTS) $(FLOW_GRT) $(FLOW_ROUTE)
 
 # $(1) stage, $(2) further files, $(3) tool version command

@@ -10,6 +10,9 @@ export DETAILED_ROUTE_END_ITERATION = 10
 # placement (signal 11 in RepairAntennas::setDiodeLoc, run R5), so it is left
 # out, and the nets still over the ratio stand as antenna misses
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Obstructions and track lines that steer the router's access to the SRAM
+# side pin edges (runs record, macro edges)
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pin_edges.tcl
 
 # The final report's drop analysis names the block's own supply nets
 export PWR_NETS_VOLTAGES = VPWR 1.8

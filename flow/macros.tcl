@@ -39,7 +39,8 @@ foreach column $::cpmd_columns {
 # obstruction ring 0.62 um inside the edge. Each macro is therefore moved by
 # up to 0.23 um in x to put that column 0.11 um inside its edge with more
 # routed pins. The other edge follows from the width: 0.13 um on the 2 KB
-# macro, 0.41 um on the 1 KB macro, where no shift serves both edges.
+# macro, 0.41 um on the 1 KB macro, where no shift serves both edges. That
+# edge gets a met4 track line of its own at detailed routing (pin_edges.tcl).
 set tech          [ord::get_db_tech]
 set met3_grid     [$block findTrackGrid [$tech findLayer met3]]
 set met4_grid     [$block findTrackGrid [$tech findLayer met4]]

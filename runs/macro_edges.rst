@@ -71,3 +71,139 @@ each BM RAM, and the floorplan warns of them (FLW-0934).
   in run R6.
 - No shift or track pattern was found for both edges of the 1 KB macro.
 - The test case was checked by the router's own rule check only.
+
+Run E3: router access at the side pin edges
+===========================================
+
+1. Cause
+--------
+
+The stubs lie on met4, the top routing layer, so the router gives their
+access points no via of their own. It leaves each access point on met4 and
+places the via3 at the first grid point on its way, and it does not charge
+the via at the access point for the shapes near it. Two habits follow from
+that.
+
+- On an edge in the window, the router often steps along the access column
+  by one met3 pitch (0.68 um) before its via3, to reach the met3 track of a
+  neighbouring row. That wire ends 0.04 um into the rows of the macro's met4
+  obstruction beside the stub, 0.36 um from it. Where the obstruction piece
+  joins the wide inner obstruction over 3 um or more, 0.4 um applies and a
+  met4 spacing marker remains. This is the source of the 1 to 19 markers at
+  each busier edge, in the test case and in run R6 alike: every one of them
+  in R6 spans 0.26 to 0.62 um inside the edge and 0.04 um in y. How often
+  the router makes the step depends on where the logic lies, which is why
+  the block shows more than the test case.
+- On the far edge of a 1 KB macro, every access point lies 0.41, 0.53 or
+  0.87 um inside the edge. The router takes the via3 at the access point,
+  and its met3 pad comes within 0.02 um of the met3 ring, or it steps along
+  the column into the met4 obstruction (spacing 0.06 um, and shorts).
+
+The router's own obstructions are seen by the detailed router but not by
+pin access, and the detailed router weighs them only against its other
+costs. A partial overlap does not stop it, but a wire whose centre line
+lies inside an obstruction is avoided.
+
+2. Test case
+------------
+
+``scripts/macro_edge_case.tcl`` now sources ``flow/pin_edges.tcl`` before
+routing unless ``EDGE_GUARD`` is 0. The positions are those of the block:
+the 1 KB macro in R270 as ``u_mf_ram0`` (x 79.93, columns 0.11 west and
+0.41 east), in MYR90 as the BM RAMs (x 79.63, 0.41 and 0.11), and the 2 KB
+macro in MYR90 as ``u_alpha_ram`` (x 79.91, 0.13 and 0.11). Every run has
+10 iterations. Table 2 gives the markers of each setting.
+
+.. table:: Table 2. Markers at one macro, by setting, 10 iterations
+
+   ==========  ======  ================================================  ===========
+   macro       turn    setting                                           markers W/E
+   ==========  ======  ================================================  ===========
+   1 KB        R270    none                                              0 / 40
+   1 KB        R270    met4 obstruction 0.20 to 0.62 um, 0.60 um gap     53 / 72
+   1 KB        R270    met4 obstruction 0.20 to 0.62 um, 0.30 um gap     85 / 56
+   1 KB        R270    met4 obstruction 0 to 0.62 um, 0.30 um gap        0 / 56
+   1 KB        R270    as above, met3 obstruction 0 to 0.62 um on E      0 / 107
+   1 KB        R270    met4 obstruction, met4 track 0.11 um inside E     0 / 0
+   1 KB        MYR90   met4 obstruction, met4 track 0.11 um inside W     0 / 0
+   2 KB        MYR90   none                                              0 / 10
+   2 KB        MYR90   met4 obstruction                                  0 / 0
+   2 KB        R270    met4 obstruction                                  0 / 0
+   ==========  ======  ================================================  ===========
+
+The gap is the distance kept free of the obstruction beside each stub. With
+the obstruction starting 0.20 um inside, the steps along the 0.11 um column
+overlap it by 0.06 um only, and the router shorts into it. From the edge
+itself, it keeps every wire on the stub rows, and the busier edges are
+clean. The met3 obstruction did not move the vias on the far edge, and
+each of them became a short. The added track gives every stub on that edge
+an on-track access point 0.11 um inside, as on the busier edges. The 1 KB
+MYR90 case without the fix was not rerun; run E2 gives 40 / 1 for it.
+
+3. Fix
+------
+
+``flow/pin_edges.tcl`` runs before detailed routing (``PRE_DETAIL_ROUTE_TCL``
+in ``flow/config_route.mk``) and changes nothing before that stage. On each
+side pin edge of each turned macro it places met4 obstructions from the edge
+to 0.62 um inside, broken over each stub and 0.30 um beyond its sides. On an
+edge whose via3 column lies outside 0.10 to 0.13 um, it adds one met4 track
+line 0.11 um inside the edge (``FLW-0936``). The line runs the whole height
+of the die. On the block these are the east edges of ``u_mf_ram0`` and
+``u_mf_ram1`` (one line at x 706.86) and the west edges of the BM RAMs
+(lines at 789.98, 1272.98 and 1783.58), and 797 obstructions are placed.
+The obstructions leave the first met4 track outside each edge too close to
+be used beside them. The final report removes all router obstructions, as
+in the stock flow, and neither the obstructions nor the track lines reach
+the GDS.
+
+4. Block
+--------
+
+The detailed route of the block was run again from the global route of run
+R6 (``5_1_grt.odb`` of commit a8adefb, whose flow files match this one) with
+the fix in place, 10 iterations on 3 threads. Table 3 gives the markers of
+the router's report at each pin edge against run R6.
+
+.. table:: Table 3. Router markers by pin edge, run R6 and run E3
+
+   =============  ======  ==============  ==============
+   macro          size    R6 W / E        E3 W / E
+   =============  ======  ==============  ==============
+   u_mf_ram0      1 KB    3 / 38          0 / 0
+   u_mf_ram1      1 KB    6 / 42          0 / 0
+   u_bm_ram0      1 KB    2 / 7           0 / 0
+   u_bm_ram1      1 KB    3 / 12          0 / 0
+   u_bm_ram2      1 KB    2 / 8           0 / 0
+   u_bm_ram3      1 KB    3 / 10          1 / 0
+   u_bm_ram4      1 KB    2 / 8           0 / 0
+   u_alpha_ram    2 KB    15 / 7          0 / 0
+   total                  168             1
+   =============  ======  ==============  ==============
+
+The met4 spacing count of the router's log shows the change from the first
+iteration on (494 in R6, 20 in E3), and the run ended at 1 marker against
+168. The one left is a met3 spacing marker at ``clk1`` of ``u_bm_ram3``, the
+only routed pin on that edge::
+
+   violation type: Metal Spacing
+     srcs: inst:u_bm_ram3/u_macro net:u_bm_ram3/clksram_net27344
+     bbox = (1273.0500, 544.1900) - (1273.4900, 544.4900) on Layer met3
+
+The total wire length is 3,544,317 um (3,544,530 um in R6), and 581,601
+vias (581,499). The antenna check after routing found 191 nets against 155
+in R6.
+
+5. Not done
+-----------
+
+- The block run stops after detailed routing. Fill, the final report and
+  sign-off were not run on it, and its DRC and LVS are unchecked.
+- The marker at ``u_bm_ram3`` was not traced to its shapes.
+- The 36 more antenna nets were not looked into. The repair after detailed
+  routing stays off (run R5).
+- The added track lines run the whole height of the die, also through the
+  logic above and below the columns. Their effect there was not measured.
+- ``flow/pin_edges.tcl`` is not among the route stage inputs of the
+  ``Makefile`` hash, so a change to it alone does not rerun the stage.
+- The test case was checked by the router's own rule check only.

@@ -4,7 +4,7 @@
 
 # Settings come from EDGE_MACRO (2kbyte or 1kbyte), EDGE_ORIENT, EDGE_X (the
 # macro's x in um, which sets its edges against the met4 tracks), EDGE_TAG,
-# EDGE_ITER, EDGE_SIDES and EDGE_THREADS, with the defaults below.
+# EDGE_ITER, EDGE_SIDES, EDGE_GUARD and EDGE_THREADS, with the defaults below.
 # Results go to runs/TAG beside this script unless EDGE_OUT names a folder.
 
 proc env_or {name default} {
@@ -20,6 +20,7 @@ set macro_x    [env_or EDGE_X 80.0]
 set tag        [env_or EDGE_TAG run]
 set iterations [env_or EDGE_ITER 10]
 set sides      [env_or EDGE_SIDES both]
+set guard      [env_or EDGE_GUARD 1]
 set out        [env_or EDGE_OUT [file dirname [info script]]/runs]/$tag
 file mkdir $out
 
@@ -188,6 +189,10 @@ check_placement
 # ------------------------------------------------------------------------------
 # Route
 # ------------------------------------------------------------------------------
+
+if {$guard} {
+  source [file dirname [info script]]/../flow/pin_edges.tcl
+}
 
 set_thread_count [env_or EDGE_THREADS 4]
 set_routing_layers -signal met1-met4
