@@ -18,10 +18,13 @@ REPORTS := $(WORK)/reports/sky130hd/cpmd/base
 # Placement times setup and repairs slew, so it loads the slow corner alone
 PLACE_CORNERS := slow
 
+# ECO settings reach the flow's scripts through the environment
+include flow/config_eco.mk
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all kit synth floorplan place first-grt cts grt route finish early check-floorplan FORCE
+.PHONY: all kit synth floorplan place first-grt cts grt route eco finish early check-floorplan FORCE
 .DEFAULT_GOAL := all
 
 all: finish early check-floorplan
@@ -37,6 +40,7 @@ FLOW_COMMON = flow/config.mk constraints/cpmd_func.sdc
 FLOW_CTS    = flow/config_cts.mk
 FLOW_GRT    = flow/config_grt.mk
 FLOW_ROUTE  = flow/config_route.mk
+FLOW_ECO    = flow/config_eco.mk flow/eco.tcl flow/grt_pre.tcl flow/padding.tcl
 KIT_OUTPUTS = build/kit/kit.mk build/kit/*.tcl build/kit/sram/*
 
 kit_inputs       = $(sort $(wildcard kit/*))
@@ -57,8 +61,8 @@ grt_inputs       = $(FLOW_COMMON) $(FLOW_CTS) $(FLOW_GRT) flow/global_route.tcl 
                    flow/buffer_chains.tcl \
                    flow/grt_clock_diodes.tcl flow/clock_diodes.tcl flow/clock_tree.tcl flow/grt_repair.tcl \
                    flow/padding.tcl flow/margin_report.tcl
-route_inputs     = $(FLOW_COMMON) $(FLOW_CTS) $(FLOW_GRT) $(FLOW_ROUTE) flow/pin_edges.tcl
-finish_inputs    = $(FLOW_COMMON) $(FLOW_CTS) $(FLOW_GRT) $(FLOW_ROUTE)
+route_inputs     = $(FLOW_COMMON) $(FLOW_CTS) $(FLOW_GRT) $(FLOW_ROUTE) flow/pin_edges.tcl $(FLOW_ECO)
+finish_inputs    = $(FLOW_COMMON) $(FLOW_CTS) $(FLOW_GRT) $(FLOW_ROUTE) flow/pin_edges.tcl $(FLOW_ECO)
 
 # $(1) stage, $(2) further files, $(3) tool version command
 define hash_rule
@@ -139,9 +143,20 @@ $(STAMPS)/grt.done: $(STAMPS)/grt.hash $(STAMPS)/cts.done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
 	touch $@
 
+# The router's database is kept as 5_2_drt.odb. The ECO reads it and writes
+# 5_2_route.odb, which fill reads, so the ECO can run again alone (make eco).
 $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/grt.done
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_drt.odb
+	$(MAKE) --no-print-directory eco
 	touch $@
+
+eco:
+	test -s $(RESULTS)/5_2_drt.odb
+	rm -f $(REPORTS)/5_2_eco.rpt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	test -s $(REPORTS)/5_2_eco.rpt
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(STAMPS)/finish.done: $(STAMPS)/finish.hash $(STAMPS)/route.done
 	$(ORFS) do-finish

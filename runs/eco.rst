@@ -1,0 +1,138 @@
+.. ============================================================================
+.. eco.rst  ECO stage after detailed route, tried on run R6
+.. ============================================================================
+
+ECO stage
+=========
+
+1. Stage
+--------
+
+The ECO stage runs in the route recipe of the Makefile, between the detailed
+route (``do-5_2_route``) and fill (``do-5_3_fillcell``). The router's
+database is copied to ``5_2_drt.odb``, and ``flow/eco.tcl`` reads that copy
+and writes ``5_2_route.odb``, which fill reads. ``make eco`` runs the stage
+and fill again from the router's copy. Its settings are in
+``flow/config_eco.mk``, and its figures in ``reports/.../5_2_eco.rpt``.
+
+The steps are listed in Table 1.
+
+.. table:: Table 1. Steps of the ECO stage
+
+   ====  ===========================================================================
+   step  action
+   ====  ===========================================================================
+   1     OpenRCX at ss (max rules) and ff (min rules) in one session per corner,
+         with the PDK cut resistances (mcon 9.3, via 4.5, via2 3.41, via3 3.41,
+         via4 0.38 ohm), read back with ``read_spef -corner``
+   2     figures before: worst slacks, slew and capacitance violators,
+         ``check_antennas``, router markers of ``5_route_drc.rpt``
+   3     ``global_route -start_incremental``, then a diode beside each pin over
+         the antenna ratio, or a buf_8 beside the pin with a diode on its input
+         where one diode cannot reach the ratio (clock nets get diodes only)
+   4     ``repair_design`` (slew and capacitance margins 10%),
+         ``repair_timing -setup`` (margin 0.05 ns), ``repair_timing -hold``
+         (HOLD_SLACK_MARGIN, 0.15 ns), delay cells released for hold only
+   5     every unchanged cell locked around ``detailed_placement``, then PLACED
+         again, wires of changed and moved nets destroyed,
+         ``global_route -end_incremental``, ``detailed_route`` with the flow's
+         arguments
+   6     up to two more antenna rounds (steps 3 and 5 without timing repair)
+   7     extraction and figures again, ``5_2_route.odb`` written
+   ====  ===========================================================================
+
+The timing setup is that of ``flow/grt_repair.tcl``: the SDC written after the
+tree (``5_1_grt.sdc``, scan_en and test_mode free), propagated clocks, and
+the changed nets estimated from Steiner trees while every other net keeps its
+extracted parasitics.
+
+2. Run on R6
+------------
+
+The stage was run by ``make NUM_CORES=4 eco`` on a copy of R6's
+``5_2_route.odb`` (commit a8adefb), from commit 70fee66 with this stage
+added. Its own extraction reproduced the sign-off figures of R6 exactly
+(setup +0.137 ns, hold +0.083 ns). Table 2 compares the database before and
+after the stage.
+
+.. table:: Table 2. R6 routed database before and after the ECO stage
+
+   ===================================  ========  ========
+   figure                               before    after
+   ===================================  ========  ========
+   setup WNS at ss (ns)                 +0.137    +0.134
+   setup WNS at ff (ns)                 +2.279    +2.278
+   hold WNS at ss (ns)                  +0.409    +0.517
+   hold WNS at ff (ns)                  +0.083    +0.129
+   max slew violators at ss (pins)      838       593
+   of them, antenna diode pins          271       434
+   max slew violators at ff (pins)      0         101
+   max capacitance violators at ss      0         1
+   nets over the antenna ratio          155       3
+   router markers, report entries       168       506
+   router markers, distinct             168       206
+   stage run time at 4 threads          n/a       46 min
+   ===================================  ========  ========
+
+The repair resized 301 cells and added 80 buffers for slew, found no setup
+miss under the 0.05 ns margin, and added 132 hold buffers for 128 end
+points. The first antenna round placed 168 diodes and 112 buffers, the second
+62 diodes and 13 buffers, the third 4 diodes and 1 buffer. Each round's
+detailed route took 18, 12 and 11 minutes. The first route went from 11,379
+violations in its first pass to 170.
+
+3. Failures and open points
+---------------------------
+
+The stage does not yet meet its own rule of leaving markers and setup no
+worse. The markers rose from 168 to 206 distinct ones. Of the 60 new ones, 57 lie
+at SRAM pin edges (met4 and met3 spacing on nets that the antenna rounds
+rerouted) and 3 in the logic.
+The report counts 506, because every incremental ``detailed_route`` started
+from the markers of the run before (170 and then 338 at its first pass) and
+reported them again. Setup lost 3 ps at ss.
+
+Slew at ss fell from 567 to 159 violators on ordinary pins, but rose on the
+pins of the diodes that the global route left on long SRAM nets. The worst is
+``u_mf_ram0/net28956``, where a buf_16 drives 45 such diodes and the new
+antenna buffer, at 3.07 ns (ss) and 1.48 ns (ff). The resizer judged these
+nets on Steiner estimates, which missed their routed length. One output
+(``u_bwd_out/_4920_/Y``, 0.14 pF for 0.12) is over its capacitance limit.
+Three nets are still over the antenna ratio: ``u_input.tail[31]``, whose
+met1 ratio the diode does not cover because it joins the net above met1, the
+SRAM clock net ``u_alpha_ram/clksram_net27335``, which gets diodes only, and
+the output of one antenna buffer into an SRAM pin.
+
+The antenna buffers are kept from the resizer by their database names,
+because ``insert_buffer`` names a buffer inside its load's module and appends
+a number (``u_mf_ram0/eco_antenna_buf_9622929912``). A first version of the
+stage missed them with a plain pattern. The stage was run again with the
+names fixed and gave every figure of Table 2 unchanged (45.7 minutes). The
+congestion report of the later rounds was dropped after both runs, since a
+second incremental route wrote it under a garbled file name.
+
+A first run with diodes only (no buffers) still had 105 nets over the ratio
+after its first route. Many SRAM inputs are driven through met4 at ratios of
+4,000 to 17,000 against a limit of about 3,100, which diodes at 170 each
+cannot reach. That run was stopped in its second round.
+
+4. Crash of repair_antennas
+---------------------------
+
+``repair_antennas`` on R6's routed database crashes in a fresh session after
+about three minutes (signal 11 in ``dbInst::getBBox`` under
+``RepairAntennas::setDiodeLoc``), and on a copy in which every violating net
+but ``bm3[7]`` has lost its wire. The database already holds 4,048 diodes
+named ``ANTENNA_1`` to ``ANTENNA_4119`` from the repair at global route, and
+a new session numbers its diodes from 1 again, so the new instance cannot be
+created under its name. With those diodes renamed (``GRT_ANTENNA_*``) the
+same one-net case ran through and inserted 98 diodes. Renaming was not tried
+in the flow, and its effect on sign-off was not checked.
+
+5. Not checked
+--------------
+
+Fill, ``do-5_route`` and ``do-5_route.sdc`` ran after the stage, but finish,
+GDS and sign-off did not, so the figures above are the stage's own. The ff
+hold figure is from both corners loaded in one session. The timing after
+the later antenna rounds was not repaired.
