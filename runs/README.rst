@@ -44,13 +44,19 @@ typical-only SRAM views. Cells are standard cells without the macros.
    R6    a8adefb  GDS, full sign-off  +0.137     0.00        +0.083    n/a         152     845,152      71,291   route_r6.rst
    E1    3bfbd55  SRAM read at 3 ns   2.12       n/a         n/a       n/a         n/a     n/a          n/a      sram_read.rst
    E2    a5933dd  one-macro route     n/a        n/a         n/a       n/a         136/10  n/a          n/a      macro_edges.rst
+   E3    bd4c8ed  one-macro route     n/a        n/a         n/a       n/a         0       n/a          n/a      macro_edges.rst
+   E3    bd4c8ed  R6 detailed route   n/a        n/a         n/a       n/a         1       n/a          n/a      macro_edges.rst
+   X1    8c6eb57  ECO on R6 route     +0.134     n/a         +0.129    n/a         206     n/a          n/a      eco.rst
    ====  =======  ==================  =========  ==========  ========  ==========  ======  ===========  =======  =========================
 
 Runs P1 to P3 and E1 were made from variant configurations that override
 only the synthesis settings of ``flow/config.mk``. The area of the placement
 rows includes the scan flops and the repair buffers. E1 slack is of the SRAM
 read paths alone. E2 is the test case of one 2 KB macro, with its DRC count
-before and after the x rule. The R5 rows after global route are of the
+before and after the x rule. E3 rows are the one-macro cases of both macro
+types with the edge obstructions, and R6's global route routed again with
+them. X1 is the ECO stage run on a copy of R6's routed database, with its
+own extraction (hold at ff, markers of the router's report). The R5 rows after global route are of the
 database reloaded afresh; its detailed route ran with the antenna repair
 after it left out on the command line. The sign-off DRC column gives the
 router markers that the routing check counts, and the cells of those rows are the placed cells.
