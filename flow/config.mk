@@ -109,6 +109,10 @@ export CPMD_PLACE_SETUP_MARGIN = 0.6
 export SLEW_MARGIN = 20
 export CAP_MARGIN  = 20
 
+# repair_timing would take out the buffers beside the SRAM pins
+# (macro_buffers.tcl) on the paths that it works on
+export SKIP_BUFFER_REMOVAL = 1
+
 # Routability mode inflated the cells by 43% on this floorplan. The channel
 # blockages keep the channels clear instead.
 export GPL_TIMING_DRIVEN      = 1

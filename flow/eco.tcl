@@ -362,7 +362,7 @@ foreach inst [$block getInsts] {
 log_cmd repair_design -verbose \
   -slew_margin $::env(CPMD_ECO_SLEW_MARGIN) \
   -cap_margin $::env(CPMD_ECO_CAP_MARGIN)
-log_cmd repair_timing -setup -verbose \
+log_cmd repair_timing -setup -skip_buffer_removal -verbose \
   -setup_margin $::env(CPMD_ECO_SETUP_MARGIN)
 
 # Delay cells are released for hold repair only

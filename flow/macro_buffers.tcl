@@ -65,15 +65,11 @@ foreach inst [$block getInsts] {
         -location $location -buffer_name sram_out_$name -net_name sram_out_$name
       incr outputs
     }
-
-    # The buffer stays through every later repair. Its net stays open to the
-    # antenna repair, since legalization can move the buffer up to about
-    # 200 um along the row where the address pins crowd (run R7).
-    foreach other [[$iterm getNet] getITerms] {
-      if {[$other getInst] ne $inst} {
-        [$other getInst] setDoNotTouch 1
-      }
-    }
   }
 }
+
+# Timing repair keeps the buffers, since buffer removal is off in the flow
+# settings. Neither they nor their nets are dont_touch: the resizer must be
+# free to buffer ahead of them, and the antenna repair to add diodes, where
+# legalization moves a buffer far along a crowded row (run R7).
 utl::info FLW 940 "Buffered $inputs SRAM inputs and $outputs SRAM outputs with $buffer_cell."
