@@ -136,3 +136,32 @@ Fill, ``do-5_route`` and ``do-5_route.sdc`` ran after the stage, but finish,
 GDS and sign-off did not, so the figures above are the stage's own. The ff
 hold figure is from both corners loaded in one session. The timing after
 the later antenna rounds was not repaired.
+
+6. Run R8
+---------
+
+In run R8 (commit abc848a) the stage ran in the flow after the detailed
+route, at 8 threads, in 33 minutes with three antenna rounds. Table 3 gives
+its figures from its own extraction.
+
+.. table:: Table 3. ECO stage in run R8
+
+   ===================================  ========  ========
+   figure                               before    after
+   ===================================  ========  ========
+   setup WNS at ss (ns)                 +0.089    +0.093
+   setup WNS at ff (ns)                 +2.262    +2.262
+   hold WNS at ss (ns)                  +0.311    +0.546
+   hold WNS at ff (ns)                  +0.037    +0.146
+   max slew violators at ss (pins)      14        10
+   max slew violators at ff (pins)      0         0
+   max capacitance violators            0         0
+   nets over the antenna ratio          40        1
+   router markers                       3         9
+   ===================================  ========  ========
+
+The first round placed 46 diodes and 3 antenna buffers, resized 17 cells,
+added 2 slew buffers and 114 hold buffers, and routed with 3 markers. The
+second placed 6 diodes and 1 buffer and the third 2 diodes. The three
+incremental routes ended with 3, 6 and 9 markers, so the stage again leaves
+more markers than it found.

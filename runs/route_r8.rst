@@ -1,0 +1,96 @@
+.. ============================================================================
+.. route_r8.rst  Runs R7 and R8, closure changes after R6
+.. ============================================================================
+
+Runs R7 and R8
+==============
+
+1. Changes since run R6
+-----------------------
+
+Run R8 is ``make signoff`` in a clean checkout of commit abc848a at 8
+threads. It carries every change made after run R6, listed in Table 1.
+
+.. table:: Table 1. Changes after run R6
+
+   ===================  ==========================================================================
+   stage                change
+   ===================  ==========================================================================
+   kit                  layer RC values fitted on R6 against sign-off's slow extraction (Layer RC fit)
+   placement            a buf_4 beside each of the 954 SRAM data, address and control pins
+   placement            repair_design with 20% slew and capacitance margins, buffer removal off
+   clock tree           SRAM clock pins on short buffer paths from the ram_clk tree, a trunk,
+                        group balancing by sized root buffers, axil_clk to the core_clk mean
+   global route         own step script without the flow's power-recovery incremental route
+   detailed route       met4 obstructions and track lines at the SRAM side pin edges (run E3)
+   ECO                  extraction at ss and ff, repair, antenna diodes and buffers (ECO stage)
+   ===================  ==========================================================================
+
+The SRAM pin buffers answer the antenna misses of R6, of which 121 of 155
+ended at an SRAM pin. Those pins carry a gate area of 0.06 um2 in the kit's
+LEF copy, and the SRAM outputs carry no diffusion, so a long net on such a
+pin breaks the met3 and met4 ratios whatever the router does. With a buffer
+beside the pin, the long net ends at a standard-cell gate that the antenna
+repair at global route can protect.
+
+2. Run R7
+---------
+
+Run R7 was made in a checkout that was updated between its starts. It
+decided four changes and gave no sign-off figures. Its stops are listed in
+Table 2.
+
+.. table:: Table 2. Stops of run R7
+
+   ===================  ==================================================  ===========================================
+   stage                message                                             change
+   ===================  ==================================================  ===========================================
+   global placement     EST-0104 inconsistent parasitics state              estimate again after scan stitching
+   global route         GRT-0116 in the flow's power-recovery route         own global route step script
+   global route         ODB-0373, antenna diode on a dont_touch pin net     dont_touch on the buffer, not its net
+   resizing             RSZ-3006, buffer before a dont_touch load           no dont_touch, buffer removal off
+   ===================  ==================================================  ===========================================
+
+The global route of R7 ended with 16 overflowing cells along the macros'
+top edges, which the flow's own step then rejected in an incremental route
+that rerouted nothing (GRT-0116). The route stage allows that congestion,
+and the detailed router takes it. R8's global route ended with none.
+
+Legalization moved 91 of the 954 pin buffers more than 50 um from their pins
+and up to 200 um, along rows crowded at the address pins. Their nets are
+therefore left open to the antenna repair.
+
+3. Stage figures
+----------------
+
+Table 3 gives the figures of each stage of R8 beside those of R6. Slacks
+up to global route are the flow's estimates at ss (setup) and at the fast
+corner (hold).
+
+.. table:: Table 3. Stage figures, R6 and R8
+
+   ==========================================  ===============  ===============
+   figure                                      R6               R8
+   ==========================================  ===============  ===============
+   global placement WNS (ns)                   -1.853           -1.919
+   clock tree, after repair, setup / hold      +0.36 / +0.15    +0.565 / +0.15
+   global route, before repair                 -0.40 / -0.16    -0.58 / -0.04
+   global route overflow                       0                0
+   antenna diodes at global route              4,119            3,871
+   global route, after last repair             -0.03 / +0.15    +0.061 / +0.15
+   detailed route markers, 10 iterations       168              3
+   detailed route time at 8 threads (min)      26               44
+   extracted before ECO, setup / hold (ns)     n/a              +0.089 / +0.037
+   extracted before ECO, slew over 0.75 at ss  n/a              14 pins
+   extracted before ECO, antenna nets          n/a              40
+   ==========================================  ===============  ===============
+
+R6 has no figures before an ECO, since it had no ECO stage. Its sign-off
+found setup +0.137 ns, hold +0.083 ns, 838 pins over the slew limit at ss
+and 155 antenna nets. The detailed route of R8 ran beside another run and
+the landing checks for most of its time, which explains part of its 44
+minutes.
+
+The clock tree of R8 puts axil_clk at a mean insertion of 4.636 ns at ss,
+against 4.515 to 4.612 ns for the core_clk groups, from placement
+estimates.
