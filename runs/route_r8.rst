@@ -92,5 +92,5 @@ the landing checks for most of its time, which explains part of its 44
 minutes.
 
 The clock tree of R8 puts axil_clk at a mean insertion of 4.636 ns at ss,
-against 4.515 to 4.612 ns for the core_clk groups, from placement
-estimates.
+against 4.573 ns for all 10,951 core_clk register and macro clock pins and
+4.515 to 4.612 ns for the core_clk groups, from placement estimates.

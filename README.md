@@ -15,28 +15,31 @@ is one flat block on sky130hd at 80 MHz with eight OpenRAM macros.
 
 The table gives each target of the specification against the figure measured
 so far and the run that gave it. Runs are listed in runs/README.rst. The
-sign-off figures are those of run R6, made by `make signoff` in a clean
-checkout of commit a8adefb, from synthesis to GDS and a full `signoff run`
-in both modes at every corner (runs/route_r6.rst).
+full sign-off figures are those of run R6, made by `make signoff` in a clean
+checkout of commit a8adefb (runs/route_r6.rst). Run R8, `make signoff` in a
+clean checkout of commit abc848a, carries the closure changes made since
+(runs/route_r8.rst); its figures below are the flow's own, from the ECO
+stage's extraction at ss and ff, since its sign-off run had not ended when
+this table was written.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | OPEN: 25 checks passed; routing, antenna, drc, electrical and record open in signoff/pending | run R6, full `signoff run` judged again with the pending rows of commit 8b324f7 |
-| setup, func, ss_100C_1v60 | slack >= 0 at 12.5 ns | +0.137 ns | run R6, extracted |
-| hold, both modes, every corner | slack >= 0 | +0.083 ns (ff) | run R6, extracted |
+| sign-off | SIGNOFF PASS | OPEN: 25 checks passed; routing, antenna, drc, electrical and record open in signoff/pending | run R6 |
+| setup, func, ss_100C_1v60 | slack >= 0 at 12.5 ns | +0.137 ns (R6 sign-off); +0.093 ns (R8, ECO extraction) | runs R6, R8 |
+| hold, both modes, every corner | slack >= 0 | +0.083 ns at ff (R6 sign-off); +0.146 ns at ff (R8, ECO extraction) | runs R6, R8 |
 | clock-pin slew at tt | at most 150 ps | 124.5 ps | run R6 |
 | port skew, core_clk | at most 0.5 ns | 0.390 ns at ss | run R6 |
-| axil_clk against core_clk insertion | balanced (0.25 ns) | -0.454 ns at ss | run R6, scripts/measure.sh |
-| routing | clean | 152 router markers, 80 of them on the MF RAMs' east pin edges; no shorts | run R6 |
+| axil_clk against core_clk insertion | within 0.25 ns | -0.454 ns at ss (R6, extracted); +0.06 ns at ss (R8, clock-tree estimate) | run R6 scripts/measure.sh, run R8 |
+| routing | clean | 152 markers (R6 sign-off); 3 after detailed routing and 9 after the ECO (R8, router) | runs R6, R8, E3 |
 | DRC, LVS | clean | 1 m4.2 marker; LVS clean | run R6 |
-| antennas | none | 155 nets | run R6 |
-| electrical slew | at most 0.75 ns | 838 pins at ss, 6 at tt, none at ff; worst 1.547 ns | run R6 |
+| antennas | none | 155 nets (R6 sign-off); 1 net after the ECO (R8, check_antennas) | runs R6, R8 |
+| electrical slew | at most 0.75 ns | 838 pins at ss (R6 sign-off); 10 pins at ss, none at ff (R8, ECO extraction) | runs R6, R8 |
 | power, IR drop | drop within 3% | 191.7 mW; 0.63% | run R6 |
-| global-route overflow | none | 0 | run R6 |
+| global-route overflow | none | 0 | runs R6, R8 |
 | RC correlation | 200 worst within 250 ps; 90% of nets over 100 um within 8% | 199 of 200; 45.3% (fit of R6, in the kit from 4265ff0) | run R6, runs/rc_fit.rst |
 | margin table | every extracted failure under every earlier margin | passes, no endpoint fails after extraction | run R6, runs/margin_table.rst |
 | outline | 1.4:1, 46% of the open area | 2,269.64 x 1,621.12 um, 46.45% | RTL freeze, scripts/measure.sh on run R6 |
-| scan | 8 chains, every flop | 8 chains of 1,375 to 1,376, 11,005 flops, 1 lockup; shift simulation passes | run R6, scripts/scan_shift.sh |
+| scan | 8 chains, every flop | 8 chains of 1,375 to 1,376, 11,005 flops, 1 lockup; shift simulation passes | run R6, scripts/scan_shift.sh; CI on abc848a (placed) |
 | four-state after reset | no unknown control output | passes, 3,009 cycles | run R6, scripts/four_state.sh |
 | throughput | one symbol every 16 cycles | 16.0 cycles, 5.0 Msym/s | run R6, bench workload |
 | latency | at most 100 symbols | 67.06 symbols (13.41 us) | run R6, bench workload |
@@ -55,28 +58,31 @@ from a report, a review or a failing test. The runs so far called for none:
 their failures lie in the floorplan, clock tree and routing.
 
 Closed: the specification, the reference model, the full RTL and the
-testbench, coverage and mutants, the kit layer, both mode SDCs, the flow
-from synthesis to GDS with its own floorplan, scan, clock structure, margins
-and hand-off views (`make views`), `make signoff` from a clean checkout to a
-full verdict (run R6), the scan shift, four-state and measurement scripts,
-and the RC fit and margin-table tooling. Timing, clock slew, port skew, LVS
-and IR drop pass in run R6.
+testbench, coverage and mutants, the kit layer with the fitted layer RC of
+run R6, both mode SDCs, the flow from synthesis to GDS with its own
+floorplan, scan, clock structure, SRAM pin buffers, pin-edge obstructions,
+ECO stage, margins and hand-off views (`make views`), `make signoff` from a
+clean checkout to a full verdict (run R6), the scan shift, four-state and
+measurement scripts, and the RC fit and margin-table tooling. Timing, clock
+slew, port skew, LVS and IR drop pass in run R6.
 
 Open, each with its figure in signoff/pending:
 
-- Router markers at the SRAM pin edges. Each macro now sits 0.23 um off in
-  x so that its busier edge is reached inside the via3 window (run E2); the
-  east edges of the two 1 KB MF RAMs keep 80 markers, since no x position
-  serves both edges of that macro.
-- Antenna nets after detailed routing. The flow's repair after detailed
-  routing crashed (run R5) and is left out.
-- Slew on a few long nets: SRAM clock nets from the tree hook reach 530 um,
-  and the resizer does not repair clock nets.
-- axil_clk insertion 0.45 ns under core_clk at ss (scripts/measure.sh).
+- Sign-off of run R8. Its flow figures (setup +0.093 ns, hold +0.146 ns, 3
+  router markers after detailed routing and 9 after the ECO, 1 antenna net,
+  10 slew pins at ss) are the flow's own; sign-off has not judged them.
+- Router markers. The SRAM pin edges route clean in the one-macro cases and
+  in R8's detailed route (run E3); the ECO's incremental routes add markers
+  (3 to 9 in R8).
+- Antenna nets: 1 left after the ECO in R8. The flow's own repair after
+  detailed routing crashes because a new session names its diodes like the
+  ones of the global route (runs/eco.rst, section 4); the ECO stage inserts
+  its own.
+- axil_clk balance on extracted parasitics: -0.454 ns in R6; the new clock
+  structure balances it at the clock-tree stage (+0.06 ns, estimate).
 - No run recorded in runs/signoff.csv; the first signed-off run will be.
-- The RC fit misses its targets (run R1), and the cell count is 52% above
-  the planned 38,000 (runs/synthesis.rst).
-- No ECO round has been run on a routed database.
+- The RC fit misses its capacitance target (run R6), and the cell count is
+  52% above the planned 38,000 (runs/synthesis.rst).
 
 The sign-off command is the installed `signoff`; no item is open on its
 account, and signoff/pending has no row starting with 'tool:'.
