@@ -42,6 +42,11 @@ typical-only SRAM views. Cells are standard cells without the macros.
    R6    a8adefb  global route        -0.03      -0.03       +0.15     0           n/a     n/a          n/a      route_r6.rst
    R6    a8adefb  detailed route      n/a        n/a         n/a       n/a         168     n/a          n/a      route_r6.rst
    R6    a8adefb  GDS, full sign-off  +0.137     0.00        +0.083    n/a         152     845,152      71,291   route_r6.rst
+   R7    e062039  stops, four starts  n/a        n/a         n/a       16 cells    n/a     n/a          n/a      route_r8.rst
+   R8    abc848a  clock tree, repair  +0.565     0.00        +0.15     n/a         n/a     n/a          n/a      route_r8.rst
+   R8    abc848a  global route        +0.061     n/a         +0.15     0           n/a     n/a          n/a      route_r8.rst
+   R8    abc848a  detailed route      +0.089     n/a         +0.037    n/a         3       n/a          n/a      route_r8.rst
+   R8    abc848a  ECO                 +0.093     n/a         +0.146    n/a         9       n/a          n/a      eco.rst
    E1    3bfbd55  SRAM read at 3 ns   2.12       n/a         n/a       n/a         n/a     n/a          n/a      sram_read.rst
    E2    a5933dd  one-macro route     n/a        n/a         n/a       n/a         136/10  n/a          n/a      macro_edges.rst
    E3    bd4c8ed  one-macro route     n/a        n/a         n/a       n/a         0       n/a          n/a      macro_edges.rst
@@ -53,7 +58,10 @@ Runs P1 to P3 and E1 were made from variant configurations that override
 only the synthesis settings of ``flow/config.mk``. The area of the placement
 rows includes the scan flops and the repair buffers. E1 slack is of the SRAM
 read paths alone. E2 is the test case of one 2 KB macro, with its DRC count
-before and after the x rule. E3 rows are the one-macro cases of both macro
+before and after the x rule. R7 stopped four times before detailed routing (route_r8.rst, Table 2); its
+overflow is that of its one global route. The R8 rows of detailed route and
+ECO give the ECO stage's own extraction at ss and ff before and after it.
+E3 rows are the one-macro cases of both macro
 types with the edge obstructions, and R6's global route routed again with
 them. X1 is the ECO stage run on a copy of R6's routed database, with its
 own extraction (hold at ff, markers of the router's report). The R5 rows after global route are of the
