@@ -94,3 +94,59 @@ minutes.
 The clock tree of R8 puts axil_clk at a mean insertion of 4.636 ns at ss,
 against 4.573 ns for all 10,951 core_clk register and macro clock pins and
 4.515 to 4.612 ns for the core_clk groups, from placement estimates.
+
+4. Sign-off
+-----------
+
+``make signoff`` of R8 went from synthesis to GDS, the hand-off views and a
+full ``signoff run`` in both modes at every corner, judged with the pending
+rows of commit abc848a. The verdict was::
+
+   SIGNOFF FAIL cpmd (not signed off): 23 passed; failed: routing, drc, clocks; open: antenna, electrical, record
+
+The routing and drc failures are the tool's notice that nothing fails
+under their pending rows any more (``nothing fails under the pending row
+cpmd:routing:rules/*: remove the row``). Both rows were removed. Table 4
+gives the sign-off figures beside those of R6.
+
+.. table:: Table 4. Sign-off figures, R6 and R8
+
+   ======================================  ===============  ===============
+   figure                                  R6               R8
+   ======================================  ===============  ===============
+   setup WNS, func, ss (ns)                +0.137           +0.093
+   hold WNS, ff (ns)                       +0.083           +0.146
+   router markers                          152              0
+   DRC markers                             1                0
+   LVS                                     clean            clean
+   antenna nets                            155              1
+   slew over 0.75 ns, ss (pins)            838              10
+   clock-pin slew at tt (ps)               124.5            170.0
+   port skew, core_clk (ns)                0.390            0.448
+   axil_clk minus core_clk arrival, ss     n/a              -0.151
+   IR drop                                 0.63%            0.64%
+   power (mW)                              191.7            193.4
+   placed cells                            71,291           72,171
+   ======================================  ===============  ===============
+
+The arrival figure is sign-off's mean clock arrival of each clock. The ECO
+stage's own extraction gave the same setup and hold slack to the picosecond.
+
+Three classes stay open, each with its row in signoff/pending:
+
+- Clock-pin slew at tt: 16 of 11,006 pins over 150 ps, worst
+  ``u_fwd/stage[0][207]$_DFFE_PP_/CLK`` at 170 ps. The clock-tree hook splits
+  leaves over 0.20 ns at ss on placement estimates, and nothing checks the
+  tt limit after extraction.
+- Slew: 10 pins over 0.75 ns at ss, worst
+  ``u_bm_ram2/sram_in_din0_30_26540/A`` at 0.998 ns, on the long nets into the
+  SRAM pin buffers, which the ECO repaired on Steiner estimates.
+- Antenna: ``net26136`` on met1 at 407.16 against 400, left after the three
+  antenna rounds of the ECO stage.
+
+5. Not checked
+--------------
+
+The verdict was not taken again with the pending rows as they now stand.
+The capacitance target of the RC fit stays missed. The margin table was not
+rebuilt for R8.
