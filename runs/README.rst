@@ -47,6 +47,7 @@ typical-only SRAM views. Cells are standard cells without the macros.
    R8    abc848a  global route        +0.061     n/a         +0.15     0           n/a     n/a          n/a      route_r8.rst
    R8    abc848a  detailed route      +0.089     n/a         +0.037    n/a         3       n/a          n/a      route_r8.rst
    R8    abc848a  ECO                 +0.093     n/a         +0.146    n/a         9       n/a          n/a      eco.rst
+   R8    abc848a  GDS, full sign-off  +0.093     0.00        +0.146    n/a         0       854,826      72,171   route_r8.rst
    E1    3bfbd55  SRAM read at 3 ns   2.12       n/a         n/a       n/a         n/a     n/a          n/a      sram_read.rst
    E2    a5933dd  one-macro route     n/a        n/a         n/a       n/a         136/10  n/a          n/a      macro_edges.rst
    E3    bd4c8ed  one-macro route     n/a        n/a         n/a       n/a         0       n/a          n/a      macro_edges.rst

@@ -15,27 +15,25 @@ is one flat block on sky130hd at 80 MHz with eight OpenRAM macros.
 
 The table gives each target of the specification against the figure measured
 so far and the run that gave it. Runs are listed in runs/README.rst. The
-full sign-off figures are those of run R6, made by `make signoff` in a clean
-checkout of commit a8adefb (runs/route_r6.rst). Run R8, `make signoff` in a
-clean checkout of commit abc848a, carries the closure changes made since
-(runs/route_r8.rst); its figures below are the flow's own, from the ECO
-stage's extraction at ss and ff, since its sign-off run had not ended when
-this table was written.
+sign-off figures are those of run R8, made by `make signoff` in a clean
+checkout of commit abc848a, from synthesis to GDS and a full `signoff run`
+in both modes at every corner (runs/route_r8.rst); earlier figures name
+their run.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | OPEN: 25 checks passed; routing, antenna, drc, electrical and record open in signoff/pending | run R6 |
-| setup, func, ss_100C_1v60 | slack >= 0 at 12.5 ns | +0.137 ns (R6 sign-off); +0.093 ns (R8, ECO extraction) | runs R6, R8 |
-| hold, both modes, every corner | slack >= 0 | +0.083 ns at ff (R6 sign-off); +0.146 ns at ff (R8, ECO extraction) | runs R6, R8 |
-| clock-pin slew at tt | at most 150 ps | 124.5 ps | run R6 |
-| port skew, core_clk | at most 0.5 ns | 0.390 ns at ss | run R6 |
-| axil_clk against core_clk insertion | within 0.25 ns | -0.454 ns at ss (R6, extracted); +0.06 ns at ss (R8, clock-tree estimate) | run R6 scripts/measure.sh, run R8 |
-| routing | clean | 152 markers (R6 sign-off); 3 after detailed routing and 9 after the ECO (R8, router) | runs R6, R8, E3 |
-| DRC, LVS | clean | 1 m4.2 marker; LVS clean | run R6 |
-| antennas | none | 155 nets (R6 sign-off); 1 net after the ECO (R8, check_antennas) | runs R6, R8 |
-| electrical slew | at most 0.75 ns | 838 pins at ss (R6 sign-off); 10 pins at ss, none at ff (R8, ECO extraction) | runs R6, R8 |
-| power, IR drop | drop within 3% | 191.7 mW; 0.63% | run R6 |
-| global-route overflow | none | 0 | runs R6, R8 |
+| sign-off | SIGNOFF PASS | FAIL: 23 checks passed; routing and drc failed only because their pending rows had nothing left under them (rows removed since); clocks failed (clock-pin slew at tt); antenna, electrical and record open | run R8 |
+| setup, func, ss_100C_1v60 | slack >= 0 at 12.5 ns | +0.093 ns | run R8, extracted |
+| hold, both modes, every corner | slack >= 0 | +0.146 ns (ff) | run R8, extracted |
+| clock-pin slew at tt | at most 150 ps | 170 ps, 16 of 11,006 pins over | run R8 |
+| port skew, core_clk | at most 0.5 ns | 0.448 ns at ss | run R8 |
+| axil_clk against core_clk insertion | within 0.25 ns | -0.151 ns at ss (sign-off mean arrivals) | run R8 |
+| routing | clean | 0 markers | run R8 |
+| DRC, LVS | clean | 0 markers; LVS clean | run R8 |
+| antennas | none | 1 net (met1, 407.16 against 400) | run R8 |
+| electrical slew | at most 0.75 ns | 10 pins at ss, none at tt or ff; worst 0.998 ns | run R8 |
+| power, IR drop | drop within 3% | 193.4 mW; 0.64% | run R8 |
+| global-route overflow | none | 0 | run R8 |
 | RC correlation | 200 worst within 250 ps; 90% of nets over 100 um within 8% | 199 of 200; 45.3% (fit of R6, in the kit from 4265ff0) | run R6, runs/rc_fit.rst |
 | margin table | every extracted failure under every earlier margin | passes, no endpoint fails after extraction | run R6, runs/margin_table.rst |
 | outline | 1.4:1, 46% of the open area | 2,269.64 x 1,621.12 um, 46.45% | RTL freeze, scripts/measure.sh on run R6 |
@@ -44,9 +42,9 @@ this table was written.
 | throughput | one symbol every 16 cycles | 16.0 cycles, 5.0 Msym/s | run R6, bench workload |
 | latency | at most 100 symbols | 67.06 symbols (13.41 us) | run R6, bench workload |
 | lanes | 6 to 8 | 8 | CAPS register, bench workload |
-| cells | about 38,000 | 57,957 at synthesis | run S2 |
-| coverage | 90% of lines and branches | 100% and 100% | run R6 sign-off |
-| mutants | 26 of 30, 14 of 20 | passes | run R6 sign-off |
+| cells | about 38,000 | 57,957 at synthesis; 72,171 placed (ceiling 76,000) | runs S2, R8 |
+| coverage | 90% of lines and branches | 100% and 100% | run R8 sign-off |
+| mutants | 26 of 30, 14 of 20 | passes | run R8 sign-off |
 
 ## Status
 
@@ -62,27 +60,24 @@ testbench, coverage and mutants, the kit layer with the fitted layer RC of
 run R6, both mode SDCs, the flow from synthesis to GDS with its own
 floorplan, scan, clock structure, SRAM pin buffers, pin-edge obstructions,
 ECO stage, margins and hand-off views (`make views`), `make signoff` from a
-clean checkout to a full verdict (run R6), the scan shift, four-state and
-measurement scripts, and the RC fit and margin-table tooling. Timing, clock
-slew, port skew, LVS and IR drop pass in run R6.
+clean checkout to a full verdict (runs R6 and R8), the scan shift,
+four-state and measurement scripts, and the RC fit and margin-table tooling.
+In run R8 timing in both modes at every corner, routing, DRC, LVS, port
+skew, the balance of axil_clk against core_clk and IR drop pass.
 
 Open, each with its figure in signoff/pending:
 
-- Sign-off of run R8. Its flow figures (setup +0.093 ns, hold +0.146 ns, 3
-  router markers after detailed routing and 9 after the ECO, 1 antenna net,
-  10 slew pins at ss) are the flow's own; sign-off has not judged them.
-- Router markers. The SRAM pin edges route clean in the one-macro cases and
-  in R8's detailed route (run E3); the ECO's incremental routes add markers
-  (3 to 9 in R8).
-- Antenna nets: 1 left after the ECO in R8. The flow's own repair after
-  detailed routing crashes because a new session names its diodes like the
-  ones of the global route (runs/eco.rst, section 4); the ECO stage inserts
-  its own.
-- axil_clk balance on extracted parasitics: -0.454 ns in R6; the new clock
-  structure balances it at the clock-tree stage (+0.06 ns, estimate).
+- Clock-pin slew at tt: 16 pins at up to 170 ps against 150 ps (run R8).
+- Slew: 10 pins at ss over 0.75 ns, on long nets into the SRAM pin buffers
+  (run R8).
+- Antenna: 1 net, on met1 at 407.16 against 400 (run R8). The flow's own
+  repair after detailed routing crashes because a new session names its
+  diodes like those of the global route (runs/eco.rst, section 4); the ECO
+  stage inserts its own.
 - No run recorded in runs/signoff.csv; the first signed-off run will be.
-- The RC fit misses its capacitance target (run R6), and the cell count is
-  52% above the planned 38,000 (runs/synthesis.rst).
+- The margin table was not rebuilt for R8. The RC fit misses its
+  capacitance target (run R6), and the cell count is 52% above the planned
+  38,000 (runs/synthesis.rst).
 
 The sign-off command is the installed `signoff`; no item is open on its
 account, and signoff/pending has no row starting with 'tool:'.
