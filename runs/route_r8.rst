@@ -123,16 +123,21 @@ gives the sign-off figures beside those of R6.
    slew over 0.75 ns, ss (pins)            838              10
    clock-pin slew at tt (ps)               124.5            170.0
    port skew, core_clk (ns)                0.390            0.448
-   axil_clk minus core_clk arrival, ss     n/a              -0.151
+   axil_clk minus core_clk mean, ss        -0.454           -0.158
+   core_clk spread, ss (ns)                1.889            0.850
    IR drop                                 0.63%            0.64%
    power (mW)                              191.7            193.4
    placed cells                            71,291           72,171
    ======================================  ===============  ===============
 
-The arrival figure is sign-off's mean clock arrival of each clock. The ECO
-stage's own extraction gave the same setup and hold slack to the picosecond.
+The clock means and spread are those of ``scripts/measure.sh`` on sign-off's
+parasitics. It passes the axil_clk balance at every corner (-0.138 ns at
+tt, -0.085 ns at ff) and the insertion bound (4.699 ns at ss), and fails
+the spread bound of 0.8 ns at ss. Utilization was 46.45% at the start and
+60.29% placed, and throughput 16.0 cycles a symbol. The ECO stage's own
+extraction gave the same setup and hold slack to the picosecond.
 
-Three classes stay open, each with its row in signoff/pending:
+Four classes stay open, each with its row in signoff/pending:
 
 - Clock-pin slew at tt: 16 of 11,006 pins over 150 ps, worst
   ``u_fwd/stage[0][207]$_DFFE_PP_/CLK`` at 170 ps. The clock-tree hook splits
@@ -143,6 +148,8 @@ Three classes stay open, each with its row in signoff/pending:
   SRAM pin buffers, which the ECO repaired on Steiner estimates.
 - Antenna: ``net26136`` on met1 at 407.16 against 400, left after the three
   antenna rounds of the ECO stage.
+- Clock spread: 0.850 ns at ss between the earliest and latest core_clk
+  register and macro clock pins, against 0.8 ns.
 
 5. Not checked
 --------------

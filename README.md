@@ -27,7 +27,8 @@ their run.
 | hold, both modes, every corner | slack >= 0 | +0.146 ns (ff) | run R8, extracted |
 | clock-pin slew at tt | at most 150 ps | 170 ps, 16 of 11,006 pins over | run R8 |
 | port skew, core_clk | at most 0.5 ns | 0.448 ns at ss | run R8 |
-| axil_clk against core_clk insertion | within 0.25 ns | -0.151 ns at ss (sign-off mean arrivals) | run R8 |
+| axil_clk against core_clk insertion | within 0.25 ns | -0.158 ns at ss, -0.138 at tt, -0.085 at ff | run R8, scripts/measure.sh |
+| core_clk insertion and spread | at most 5.0 ns and 0.8 ns | 4.699 ns and 0.850 ns at ss | run R8, scripts/measure.sh |
 | routing | clean | 0 markers | run R8 |
 | DRC, LVS | clean | 0 markers; LVS clean | run R8 |
 | antennas | none | 1 net (met1, 407.16 against 400) | run R8 |
@@ -63,11 +64,14 @@ ECO stage, margins and hand-off views (`make views`), `make signoff` from a
 clean checkout to a full verdict (runs R6 and R8), the scan shift,
 four-state and measurement scripts, and the RC fit and margin-table tooling.
 In run R8 timing in both modes at every corner, routing, DRC, LVS, port
-skew, the balance of axil_clk against core_clk and IR drop pass.
+skew, the balance of axil_clk against core_clk, throughput, utilization and
+IR drop pass.
 
 Open, each with its figure in signoff/pending:
 
 - Clock-pin slew at tt: 16 pins at up to 170 ps against 150 ps (run R8).
+- core_clk spread 0.850 ns at ss against the 0.8 ns of the specification
+  (run R8, scripts/measure.sh; 1.889 ns in R6).
 - Slew: 10 pins at ss over 0.75 ns, on long nets into the SRAM pin buffers
   (run R8).
 - Antenna: 1 net, on met1 at 407.16 against 400 (run R8). The flow's own
