@@ -157,3 +157,6 @@ Four classes stay open, each with its row in signoff/pending:
 The verdict was not taken again with the pending rows as they now stand.
 The capacitance target of the RC fit stays missed. The margin table was not
 rebuilt for R8.
+
+The layout pictures ``runs/layout.png`` and ``runs/layout_small.png`` are
+drawn by ``scripts/layout_image.py`` from R8's ``6_final.def``.
