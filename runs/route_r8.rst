@@ -134,7 +134,10 @@ The clock means and spread are those of ``scripts/measure.sh`` on sign-off's
 parasitics. It passes the axil_clk balance at every corner (-0.138 ns at
 tt, -0.085 ns at ff) and the insertion bound (4.699 ns at ss), and fails
 the spread bound of 0.8 ns at ss. Utilization was 46.45% at the start and
-60.29% placed, and throughput 16.0 cycles a symbol. The ECO stage's own
+60.29% placed, and throughput 16.0 cycles a symbol. The scan shift of all
+8 chains (11,005 flops) and the four-state run (3,009 cycles) passed. The
+whole ``make signoff`` took 2 h 50 min at 8 threads, part of it beside the
+landing checks. The ECO stage's own
 extraction gave the same setup and hold slack to the picosecond.
 
 Four classes stay open, each with its row in signoff/pending:

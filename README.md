@@ -37,11 +37,11 @@ their run.
 | global-route overflow | none | 0 | run R8 |
 | RC correlation | 200 worst within 250 ps; 90% of nets over 100 um within 8% | 199 of 200; 45.3% (fit of R6, in the kit from 4265ff0) | run R6, runs/rc_fit.rst |
 | margin table | every extracted failure under every earlier margin | passes, no endpoint fails after extraction | run R6, runs/margin_table.rst |
-| outline | 1.4:1, 46% of the open area | 2,269.64 x 1,621.12 um, 46.45% | RTL freeze, scripts/measure.sh on run R6 |
-| scan | 8 chains, every flop | 8 chains of 1,375 to 1,376, 11,005 flops, 1 lockup; shift simulation passes | run R6, scripts/scan_shift.sh; CI on abc848a (placed) |
-| four-state after reset | no unknown control output | passes, 3,009 cycles | run R6, scripts/four_state.sh |
-| throughput | one symbol every 16 cycles | 16.0 cycles, 5.0 Msym/s | run R6, bench workload |
-| latency | at most 100 symbols | 67.06 symbols (13.41 us) | run R6, bench workload |
+| outline | 1.4:1, 46% of the open area | 2,269.64 x 1,621.12 um, 46.45% (60.29% placed) | RTL freeze, scripts/measure.sh on run R8 |
+| scan | 8 chains, every flop | 8 chains of 1,375 to 1,376, 11,005 flops, 1 lockup; shift simulation passes | run R8, scripts/scan_shift.sh |
+| four-state after reset | no unknown control output | passes, 3,009 cycles | run R8, scripts/four_state.sh |
+| throughput | one symbol every 16 cycles | 16.0 cycles, 5.0 Msym/s | run R8, bench workload |
+| latency | at most 100 symbols | 67.06 symbols (13.41 us) | run R8, bench workload |
 | lanes | 6 to 8 | 8 | CAPS register, bench workload |
 | cells | about 38,000 | 57,957 at synthesis; 72,171 placed (ceiling 76,000) | runs S2, R8 |
 | coverage | 90% of lines and branches | 100% and 100% | run R8 sign-off |
