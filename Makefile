@@ -24,7 +24,7 @@ include flow/config_eco.mk
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all kit synth floorplan place first-grt cts grt route eco finish early check-floorplan FORCE
+.PHONY: all kit synth floorplan place first-grt cts grt route eco eco-rerun finish early check-floorplan FORCE
 .DEFAULT_GOAL := all
 
 all: finish early check-floorplan
@@ -40,7 +40,7 @@ FLOW_COMMON = flow/config.mk constraints/cpmd_func.sdc
 FLOW_CTS    = flow/config_cts.mk
 FLOW_GRT    = flow/config_grt.mk
 FLOW_ROUTE  = flow/config_route.mk
-FLOW_ECO    = flow/config_eco.mk flow/eco.tcl flow/grt_pre.tcl flow/padding.tcl
+FLOW_ECO    = flow/config_eco.mk flow/eco.tcl flow/grt_pre.tcl flow/padding.tcl flow/clock_tree.tcl
 KIT_OUTPUTS = build/kit/kit.mk build/kit/*.tcl build/kit/sram/*
 
 kit_inputs       = $(sort $(wildcard kit/*))
@@ -61,7 +61,8 @@ grt_inputs       = $(FLOW_COMMON) $(FLOW_CTS) $(FLOW_GRT) flow/global_route.tcl 
                    flow/buffer_chains.tcl \
                    flow/grt_clock_diodes.tcl flow/clock_diodes.tcl flow/clock_tree.tcl flow/grt_repair.tcl \
                    flow/padding.tcl flow/margin_report.tcl
-route_inputs     = $(FLOW_COMMON) $(FLOW_CTS) $(FLOW_GRT) $(FLOW_ROUTE) flow/pin_edges.tcl $(FLOW_ECO)
+route_inputs     = $(FLOW_COMMON) $(FLOW_CTS) $(FLOW_GRT) $(FLOW_ROUTE) flow/pin_edges.tcl
+eco_inputs       = $(FLOW_COMMON) $(FLOW_CTS) $(FLOW_GRT) $(FLOW_ROUTE) $(FLOW_ECO)
 finish_inputs    = $(FLOW_COMMON) $(FLOW_CTS) $(FLOW_GRT) $(FLOW_ROUTE) flow/pin_edges.tcl $(FLOW_ECO)
 
 # $(1) stage, $(2) further files, $(3) tool version command
@@ -81,6 +82,7 @@ $(eval $(call hash_rule,first-grt,$(KIT_OUTPUTS),openroad -version))
 $(eval $(call hash_rule,cts,$(KIT_OUTPUTS),openroad -version))
 $(eval $(call hash_rule,grt,$(KIT_OUTPUTS),openroad -version))
 $(eval $(call hash_rule,route,$(KIT_OUTPUTS),openroad -version))
+$(eval $(call hash_rule,eco,$(KIT_OUTPUTS),openroad -version))
 $(eval $(call hash_rule,finish,$(KIT_OUTPUTS),openroad -version; klayout -v))
 
 FORCE:
@@ -107,6 +109,7 @@ first-grt: $(STAMPS)/first-grt.done
 cts: $(STAMPS)/cts.done
 grt: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
+eco: $(STAMPS)/eco.done
 finish: $(STAMPS)/finish.done
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.hash $(STAMPS)/kit.done
@@ -144,21 +147,24 @@ $(STAMPS)/grt.done: $(STAMPS)/grt.hash $(STAMPS)/cts.done
 	touch $@
 
 # The router's database is kept as 5_2_drt.odb. The ECO reads it and writes
-# 5_2_route.odb, which fill reads, so the ECO can run again alone (make eco).
+# 5_2_route.odb, which fill reads, so the ECO is a stage of its own.
 $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/grt.done
 	$(ORFS) do-5_2_route
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_drt.odb
-	$(MAKE) --no-print-directory eco
 	touch $@
 
-eco:
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
+	$(MAKE) --no-print-directory eco-rerun
+	touch $@
+
+eco-rerun:
 	test -s $(RESULTS)/5_2_drt.odb
 	rm -f $(REPORTS)/5_2_eco.rpt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	test -s $(REPORTS)/5_2_eco.rpt
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(STAMPS)/finish.done: $(STAMPS)/finish.hash $(STAMPS)/route.done
+$(STAMPS)/finish.done: $(STAMPS)/finish.hash $(STAMPS)/eco.done
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	test -s $(RESULTS)/6_final.odb
@@ -203,17 +209,28 @@ views: $(STAMPS)/finish.done
 # measure. Every step runs, and the target fails if any of them failed.
 # measure.sh reads the parasitics that the full sign-off run leaves, so it
 # must follow that run in the same folder.
-.PHONY: signoff measure
+.PHONY: signoff measure margin-table
 signoff: $(STAMPS)/finish.done views
 	status=0; \
 	signoff run signoff/cpmd.toml || status=1; \
 	scripts/measure.sh --spef build/signoff/cpmd/parasitics || status=1; \
+	$(MAKE) --no-print-directory margin-table || status=1; \
 	scripts/scan_shift.sh $(RESULTS)/6_final.odb || status=1; \
 	scripts/four_state.sh || status=1; \
 	exit $$status
 
 measure:
 	scripts/measure.sh --spef build/signoff/cpmd/parasitics
+
+# Stage margin lists against the failures after extraction, timed on the
+# slow-corner parasitics of the sign-off run
+RUN ?= not named
+margin-table:
+	mkdir -p build/margin
+	$(PYTHON_EXE) scripts/margin_table.py -w $(WORK) -o $(CURDIR)/build/margin/run \
+	  --spef $(CURDIR)/build/signoff/cpmd/parasitics/ss_100C_1v60.spef \
+	  --run "$(RUN)" --commit "$$(git rev-parse --short HEAD)" --rst > build/margin/table.rst
+	tail -1 build/margin/table.rst
 
 # ==============================================================================
 # Estimates and pictures

@@ -7,6 +7,7 @@ load_design 5_2_drt.odb 5_1_grt.sdc
 set_thread_count $::env(NUM_CORES)
 
 source [file join [file dirname [info script]] grt_pre.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -127,6 +128,11 @@ proc eco_figures {stem} {
     report_check_types -max_capacitance -violators -scenes $corner -no_line_splits > $file
     dict set figures cap_$corner [eco_count_lines $file {\(VIOLATED\)$}]
   }
+  lassign [eco_clock_slew $::env(CPMD_ECO_CLOCK_SLEW)] worst over
+  dict set figures clock_slew [format %.3f $worst]
+  dict set figures clock_over $over
+  lassign [eco_spread [eco_group_arrivals]] lo hi
+  dict set figures spread [format %.3f [expr {$hi - $lo}]]
   dict set figures antennas [check_antennas -report_file $eco_dir/${stem}_antenna.rpt]
   puts "ECO figures, $stem: $figures"
   return $figures
@@ -193,7 +199,10 @@ proc eco_find_iterm {block name} {
     set term [$block findITerm [string map {\\ {}} $name]]
   }
   if {$term eq "NULL"} {
-    error "Antenna report names pin $name, which is not in the block"
+    set term [$block findITerm [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$term eq "NULL"} {
+    error "Report names pin $name, which is not in the block"
   }
   return $term
 }
@@ -220,7 +229,14 @@ proc eco_add_diode {block net x y} {
 # whose ratio is beyond that gets a buffer of its own beside it, with a diode
 # on the buffer's input, because its input gate (0.74 um2 for buf_8) carries
 # the long wire at a ratio many times lower. Clock nets get diodes only.
+#
+# A pin named again in a later round keeps its ratio, because the router
+# joined its diode above the layer that fails (net26136 on met1 in run R8),
+# so it gets the buffer.
+set ::antenna_seen [dict create]
+
 proc eco_repair_antennas {block report} {
+  global antenna_seen
   set counts [dict create diodes 0 buffers 0]
   dict for {name figures} [eco_antenna_pins $report] {
     lassign $figures ratio limit
@@ -230,7 +246,9 @@ proc eco_repair_antennas {block report} {
     set x    [expr {([$box xMin] + [$box xMax]) / 2}]
     set y    [expr {([$box yMin] + [$box yMax]) / 2}]
     set reach [expr {0.85 * (max($limit, 2609.0) + 170.0)}]
-    if {$ratio <= $reach || [$net getSigType] eq "CLOCK"} {
+    set again [dict exists $antenna_seen $name]
+    dict set antenna_seen $name 1
+    if {($ratio <= $reach && !$again) || [$net getSigType] eq "CLOCK"} {
       eco_add_diode $block $net $x $y
       dict incr counts diodes
       continue
@@ -245,6 +263,309 @@ proc eco_repair_antennas {block report} {
     dict incr counts diodes
   }
   return $counts
+}
+
+# ==============================================================================
+# Slow nets
+# ==============================================================================
+
+# Pins over the given slew at ss on the extracted parasitics, as a dict of
+# net -> pins. The resizer judges slew on Steiner estimates, which miss the
+# detours of long nets around the macros (1.0 ns at a pin estimated under
+# 0.75 in run R8), so these nets are split here first. The design limit is
+# lowered for the report and set back from the SDC.
+proc eco_slow_pins {block limit} {
+  set sdc_limit ""
+  set stream [open $::env(RESULTS_DIR)/5_1_grt.sdc r]
+  while {[gets $stream line] >= 0} {
+    regexp {^set_max_transition\s+([0-9.]+)\s+\[current_design\]} $line -> sdc_limit
+  }
+  close $stream
+  if {$sdc_limit eq ""} {
+    error "No design slew limit in 5_1_grt.sdc"
+  }
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scenes slow -no_line_splits
+  set text [sta::redirect_string_end]
+  set_max_transition $sdc_limit [current_design]
+
+  set by_net [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      continue
+    }
+    if {[$block findBTerm $name] ne "NULL"} {
+      utl::warn FLW 988 "Port $name is over [format %.2f $limit] ns of slew at ss, left to the repair"
+      continue
+    }
+    set term [eco_find_iterm $block $name]
+    if {[[[$term getInst] getMaster] isBlock]} {
+      continue
+    }
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    dict lappend by_net [$net getName] $term
+  }
+  return $by_net
+}
+
+# A buffer halfway between the driver and the slow loads. Where the driver's
+# own output is slow, every load moves behind the buffer.
+proc eco_split_slow_nets {block limit cell} {
+  set count 0
+  dict for {name terms} [eco_slow_pins $block $limit] {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach term $terms {
+      if {[$term isOutputSignal]} {
+        set loads [lmap load [$net getITerms] {
+          expr {[$load isInputSignal] ? $load : [continue]}
+        }]
+        break
+      }
+      lappend loads $term
+    }
+    set sx 0
+    set sy 0
+    foreach load $loads {
+      lassign [$load getAvgXY] ok x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    lassign [$driver getAvgXY] ok dx dy
+    set n [llength $loads]
+    set x [expr {($dx + double($sx) / $n) / 2.0}]
+    set y [expr {($dy + double($sy) / $n) / 2.0}]
+    set pins [lmap load $loads {get_pins [[$load getInst] getName]/[[$load getMTerm] getName]}]
+    set buffer [eco_new_name $block eco_slew_buf]
+    insert_buffer -buffer_cell $cell -load_pins $pins \
+      -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
+      -buffer_name $buffer -net_name ${buffer}_net
+    incr count
+  }
+  utl::info FLW 983 "ECO: $count slow nets split at their midpoint."
+  return $count
+}
+
+# ==============================================================================
+# Clock leaves
+# ==============================================================================
+
+# Clock pins over the limit at ss, by net
+proc eco_slow_clock_pins {block limit} {
+  set by_net [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $limit} {
+      set term [eco_find_iterm $block [get_full_name $pin]]
+      dict lappend by_net [[$term getNet] getName] $term
+    }
+  }
+  return $by_net
+}
+
+# A leaf whose sinks see a slow edge is cloned: the sinks fall into two
+# clusters, and the cluster farther from the driver moves to a copy of the
+# driver placed among them, fed from the same net. The sinks keep their
+# level in the tree, so insertion delay barely moves, while each leaf drives
+# about half the wire. A clock buffer of the kit drives some 1 ns/pF at tt,
+# so the 150 ps clock-pin limit at tt binds a leaf near 0.14 pF.
+proc eco_clone_slow_leaves {block limit} {
+  set count 0
+  dict for {name terms} [eco_slow_clock_pins $block $limit] {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match *__clk* [[[$driver getInst] getMaster] getName]]} {
+      utl::warn FLW 984 "Clock net $name is not driven by a clock buffer, so it is not cloned"
+      continue
+    }
+    set source [$driver getInst]
+    set input ""
+    foreach term [$source getITerms] {
+      if {[$term isInputSignal]} {
+        set input [$term getNet]
+      }
+    }
+    set loads [lmap term [$net getITerms] {
+      expr {[$term isInputSignal] ? $term : [continue]}
+    }]
+    lassign [$driver getAvgXY] ok dx dy
+
+    # Two clusters, seeded at the driver and at the farthest load
+    set far [lindex $loads 0]
+    set best -1
+    foreach load $loads {
+      lassign [$load getAvgXY] ok x y
+      set d [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$d > $best} {
+        set best $d
+        set far $load
+      }
+    }
+    set near_xy [list $dx $dy]
+    lassign [$far getAvgXY] ok fx fy
+    set far_xy [list $fx $fy]
+    for {set pass 0} {$pass < 6} {incr pass} {
+      set near {}
+      set away {}
+      foreach load $loads {
+        lassign [$load getAvgXY] ok x y
+        set dn [expr {abs($x - [lindex $near_xy 0]) + abs($y - [lindex $near_xy 1])}]
+        set df [expr {abs($x - [lindex $far_xy 0]) + abs($y - [lindex $far_xy 1])}]
+        if {$df < $dn} {
+          lappend away $load
+        } else {
+          lappend near $load
+        }
+      }
+      foreach side {near away} {
+        if {[llength [set $side]] == 0} {
+          continue
+        }
+        set sx 0
+        set sy 0
+        foreach load [set $side] {
+          lassign [$load getAvgXY] ok x y
+          set sx [expr {$sx + $x}]
+          set sy [expr {$sy + $y}]
+        }
+        set ${side}_xy [list [expr {$sx / [llength [set $side]]}] [expr {$sy / [llength [set $side]]}]]
+      }
+    }
+    if {[llength $away] == 0 || [llength $near] == 0} {
+      continue
+    }
+
+    set clone_name [eco_new_name $block eco_clkclone]
+    set clone [odb::dbInst_create $block [$source getMaster] $clone_name]
+    $clone setLocation {*}$far_xy
+    $clone setPlacementStatus PLACED
+    set clone_net [odb::dbNet_create $block ${clone_name}_net]
+    $clone_net setSigType CLOCK
+    foreach term [$clone getITerms] {
+      if {[$term isInputSignal]} {
+        $term connect $input
+      } elseif {[$term isOutputSignal]} {
+        $term connect $clone_net
+      }
+    }
+    foreach load $away {
+      $load disconnect
+      $load connect $clone_net
+    }
+    incr count
+    utl::info FLW 985 "ECO: leaf $name cloned, [llength $away] of [llength $loads] loads moved."
+  }
+  return $count
+}
+
+# ==============================================================================
+# Clock spread
+# ==============================================================================
+
+# Arrival figures of every core_clk group at ss
+proc eco_group_arrivals {} {
+  set figures [dict create]
+  dict for {group pins} [cpmd_clk::groups] {
+    if {$group eq "axil_clk" || [string match gate:* $group]} {
+      continue
+    }
+    dict set figures $group [cpmd_clk::stats $pins]
+  }
+  return $figures
+}
+
+proc eco_spread {figures} {
+  set lo 1e9
+  set hi -1e9
+  dict for {group stats} $figures {
+    lassign $stats n mean min max
+    set lo [expr {min($lo, $min)}]
+    set hi [expr {max($hi, $max)}]
+  }
+  return [list $lo $hi]
+}
+
+# Groups whose earliest sink lies more than the target below the latest
+# core_clk sink get one more buffer at their root. The arrivals are the
+# extracted ones, and each buffer's size is chosen by the change that it
+# makes on placement estimates, since the wires of the new nets are not
+# extracted yet.
+proc eco_balance_spread {target} {
+  set extracted [eco_group_arrivals]
+  lassign [eco_spread $extracted] lo hi
+  puts [format "core_clk sinks at ss: %.3f to %.3f ns, spread %.3f ns against %.3f" \
+          $lo $hi [expr {$hi - $lo}] $target]
+  if {$hi - $lo <= $target} {
+    return 0
+  }
+  estimate_parasitics -placement
+  set estimated [eco_group_arrivals]
+  set roots [cpmd_clk::roots]
+  set added 0
+  dict for {group stats} $extracted {
+    lassign $stats n mean min max
+    set need [expr {min($hi - $target - $min, $hi - $max - 0.02)}]
+    if {$need < 0.03 || ![dict exists $roots $group]} {
+      continue
+    }
+    set by_net [dict create]
+    foreach term [dict get $roots $group] {
+      dict lappend by_net [[$term getNet] getName] $term
+    }
+    set buffers {}
+    dict for {net terms} $by_net {
+      lappend buffers [[ord::get_db_block] findInst [cpmd_clk::add_chain_buffer $terms clkspread]]
+    }
+    set base [lindex [dict get $estimated $group] 1]
+    set pins [dict get [cpmd_clk::groups] $group]
+    set choice ""
+    foreach cell $cpmd_clk::size_cells {
+      foreach inst $buffers {
+        replace_cell [$inst getName] $cell
+      }
+      estimate_parasitics -placement
+      set shift [expr {[lindex [cpmd_clk::stats $pins] 1] - $base}]
+      if {[cpmd_clk::load_slew $buffers] <= $cpmd_clk::tree_slew &&
+          ($choice eq "" || abs($shift - $need) < abs([lindex $choice 1] - $need))} {
+        set choice [list $cell $shift]
+      }
+    }
+    if {$choice eq ""} {
+      set choice [list [lindex $cpmd_clk::size_cells end] 0]
+    }
+    foreach inst $buffers {
+      replace_cell [$inst getName] [lindex $choice 0]
+    }
+    incr added [llength $buffers]
+    puts [format "  %-26s %.3f to %.3f ns, %.3f ns asked, %.3f ns by %d %s" $group $min $max \
+            $need [lindex $choice 1] [llength $buffers] [lindex $choice 0]]
+  }
+  return $added
+}
+
+# Worst clock-pin slew at ss and the number of pins over a limit
+proc eco_clock_slew {limit} {
+  set worst 0.0
+  set over 0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq ""} {
+      continue
+    }
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $limit} {
+      incr over
+    }
+  }
+  return [list $worst $over]
 }
 
 # ==============================================================================
@@ -345,6 +666,15 @@ set connections_before [eco_connections $block]
 est::set_parasitics_src placement
 log_cmd global_route -start_incremental
 
+# Slow nets and clock leaves are found on the extracted parasitics, before
+# anything is estimated
+eco_split_slow_nets $block $::env(CPMD_ECO_SPLIT_SLEW) $::env(CPMD_ECO_SPLIT_BUFFER)
+set clones [eco_clone_slow_leaves $block $::env(CPMD_ECO_CLOCK_SLEW)]
+utl::info FLW 986 "ECO: $clones clock leaves cloned."
+set spread_buffers [eco_balance_spread $::env(CPMD_ECO_CLOCK_SPREAD)]
+utl::info FLW 987 "ECO: $spread_buffers buffers at clock group roots."
+eco_read_parasitics [dict create slow $eco_dir/before_slow.spef fast $eco_dir/before_fast.spef]
+
 # Antenna repair first, so that timing repair sees its buffers. They are
 # kept from the resizer until the repair is done.
 set counts [eco_repair_antennas $block $eco_dir/before_antenna.rpt]
@@ -435,6 +765,9 @@ set rows {
   slew_fast  "Max slew violators at ff"
   cap_slow   "Max capacitance violators at ss"
   cap_fast   "Max capacitance violators at ff"
+  clock_slew "Worst clock-pin slew at ss (ns)"
+  clock_over "Clock pins over the ss limit"
+  spread     "core_clk spread at ss (ns)"
   antennas   "Nets over the antenna ratio"
   markers    "Detailed-route markers"
 }
