@@ -209,10 +209,12 @@ views: $(STAMPS)/finish.done
 # measure. Every step runs, and the target fails if any of them failed.
 # measure.sh reads the parasitics that the full sign-off run leaves, so it
 # must follow that run in the same folder.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 .PHONY: signoff measure margin-table
 signoff: $(STAMPS)/finish.done views
 	status=0; \
-	signoff run signoff/cpmd.toml || status=1; \
+	signoff run signoff/cpmd.toml $(SIGNOFF_FLAGS) || status=1; \
 	scripts/measure.sh --spef build/signoff/cpmd/parasitics || status=1; \
 	$(MAKE) --no-print-directory margin-table || status=1; \
 	scripts/scan_shift.sh $(RESULTS)/6_final.odb || status=1; \
