@@ -238,6 +238,7 @@ set ::antenna_seen [dict create]
 proc eco_repair_antennas {block report} {
   global antenna_seen
   set counts [dict create diodes 0 buffers 0]
+  set diodes {}
   dict for {name figures} [eco_antenna_pins $report] {
     lassign $figures ratio limit
     set term [eco_find_iterm $block $name]
@@ -248,20 +249,28 @@ proc eco_repair_antennas {block report} {
     set reach [expr {0.85 * (max($limit, 2609.0) + 170.0)}]
     set again [dict exists $antenna_seen $name]
     dict set antenna_seen $name 1
+    lappend diodes [list $net $x $y]
+    dict incr counts diodes
     if {($ratio <= $reach && !$again) || [$net getSigType] eq "CLOCK"} {
-      eco_add_diode $block $net $x $y
-      dict incr counts diodes
       continue
     }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      set pin [get_pins [string map {\\ {}} $name]]
+    }
     set buffer [eco_new_name $block eco_antenna_buf]
-    insert_buffer -buffer_cell $::env(CPMD_ECO_ANTENNA_BUFFER) \
-      -load_pins [get_pins [string map {\\ {}} $name]] \
+    insert_buffer -buffer_cell $::env(CPMD_ECO_ANTENNA_BUFFER) -load_pins $pin \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name $buffer -net_name ${buffer}_net
-    eco_add_diode $block $net $x $y
     dict incr counts buffers
-    dict incr counts diodes
   }
+
+  # Diodes go in after every buffer, since a cell added outside the resizer
+  # leaves its net's estimate stale and the resizer then stops (EST-0104)
+  foreach diode $diodes {
+    eco_add_diode $block {*}$diode
+  }
+  estimate_parasitics -placement
   return $counts
 }
 
@@ -497,7 +506,9 @@ proc eco_spread {figures} {
 # core_clk sink get one more buffer at their root. The arrivals are the
 # extracted ones, and each buffer's size is chosen by the change that it
 # makes on placement estimates, since the wires of the new nets are not
-# extracted yet.
+# extracted yet. Every net keeps its estimate from here on, because the
+# resizer refuses to work on a mix of estimates and a SPEF read again
+# (EST-0104).
 proc eco_balance_spread {target} {
   set extracted [eco_group_arrivals]
   lassign [eco_spread $extracted] lo hi
@@ -548,6 +559,7 @@ proc eco_balance_spread {target} {
     puts [format "  %-26s %.3f to %.3f ns, %.3f ns asked, %.3f ns by %d %s" $group $min $max \
             $need [lindex $choice 1] [llength $buffers] [lindex $choice 0]]
   }
+  estimate_parasitics -placement
   return $added
 }
 
@@ -673,7 +685,7 @@ set clones [eco_clone_slow_leaves $block $::env(CPMD_ECO_CLOCK_SLEW)]
 utl::info FLW 986 "ECO: $clones clock leaves cloned."
 set spread_buffers [eco_balance_spread $::env(CPMD_ECO_CLOCK_SPREAD)]
 utl::info FLW 987 "ECO: $spread_buffers buffers at clock group roots."
-eco_read_parasitics [dict create slow $eco_dir/before_slow.spef fast $eco_dir/before_fast.spef]
+estimate_parasitics -placement
 
 # Antenna repair first, so that timing repair sees its buffers. They are
 # kept from the resizer until the repair is done.
