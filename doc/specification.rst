@@ -609,7 +609,12 @@ are brought to the latest group mean by sized clock buffers at their roots.
 ``axil_clk`` is then brought to the mean insertion delay of every
 ``core_clk`` register and macro clock pin by a chain of clkbuf_2 at its
 root, since its 71 registers sit beside the pin and would otherwise be
-clocked about 3.3 ns early. Balancing is done at ss_100C_1v60. The clock
+clocked about 3.3 ns early. Balancing is done at ss_100C_1v60 on placement
+estimates. After the detailed route the ECO stage measures the tree again on
+extracted parasitics. A group whose earliest sink lies more than 0.7 ns
+below the latest ``core_clk`` sink gets one more sized buffer at its root,
+and a leaf whose sinks see more than 0.20 ns of slew at ss is split by a
+copy of its driver for the farther half of its sinks. The clock
 gates' own clock pins arrive about 2.3 ns before the registers, which the
 enable paths from the slot scheduler must absorb within the cycle.
 

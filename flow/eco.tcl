@@ -239,6 +239,9 @@ proc eco_repair_antennas {block report} {
   global antenna_seen
   set counts [dict create diodes 0 buffers 0]
   set diodes {}
+
+  # Legalization and routing since the last estimate left nets stale
+  estimate_parasitics -placement
   dict for {name figures} [eco_antenna_pins $report] {
     lassign $figures ratio limit
     set term [eco_find_iterm $block $name]

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. eco.rst  ECO stage after detailed route, tried on run R6
+.. eco.rst  ECO stage after detailed route
 .. ============================================================================
 
 ECO stage
@@ -8,12 +8,14 @@ ECO stage
 1. Stage
 --------
 
-The ECO stage runs in the route recipe of the Makefile, between the detailed
-route (``do-5_2_route``) and fill (``do-5_3_fillcell``). The router's
-database is copied to ``5_2_drt.odb``, and ``flow/eco.tcl`` reads that copy
-and writes ``5_2_route.odb``, which fill reads. ``make eco`` runs the stage
-and fill again from the router's copy. Its settings are in
-``flow/config_eco.mk``, and its figures in ``reports/.../5_2_eco.rpt``.
+The ECO stage is a stage of its own in the Makefile (``make eco``), between
+the detailed route (``do-5_2_route``) and fill (``do-5_3_fillcell``). The
+router's database is copied to ``5_2_drt.odb``, and ``flow/eco.tcl`` reads
+that copy and writes ``5_2_route.odb``, which fill reads. The stage runs
+again when its own inputs change, without a new detailed route, and
+``make eco-rerun`` runs it and fill from the router's copy by hand. Its
+settings are in ``flow/config_eco.mk``, and its figures in
+``reports/.../5_2_eco.rpt``.
 
 The steps are listed in Table 1.
 
@@ -26,25 +28,36 @@ The steps are listed in Table 1.
          with the PDK cut resistances (mcon 9.3, via 4.5, via2 3.41, via3 3.41,
          via4 0.38 ohm), read back with ``read_spef -corner``
    2     figures before: worst slacks, slew and capacitance violators,
-         ``check_antennas``, router markers of ``5_route_drc.rpt``
-   3     ``global_route -start_incremental``, then a diode beside each pin over
-         the antenna ratio, or a buf_8 beside the pin with a diode on its input
-         where one diode cannot reach the ratio (clock nets get diodes only)
-   4     ``repair_design`` (slew and capacitance margins 10%),
+         worst clock-pin slew and core_clk spread at ss, ``check_antennas``,
+         router markers of ``5_route_drc.rpt``
+   3     ``global_route -start_incremental``, then on the extracted
+         parasitics: a buf_8 halfway between the driver and the loads of every
+         net over 0.65 ns of slew at ss, a copy of each clock leaf driver whose
+         sinks are over 0.20 ns at ss for the farther half of its sinks, and a
+         buffer at the root of each core_clk group whose earliest sink lies
+         more than 0.70 ns below the latest
+   4     every net estimated from Steiner trees, then a diode beside each pin
+         over the antenna ratio, and a buf_8 beside the pin as well where one
+         diode cannot reach the ratio or the pin was named in an earlier round
+         (clock nets get diodes only)
+   5     ``repair_design`` (slew and capacitance margins 10%),
          ``repair_timing -setup`` (margin 0.05 ns), ``repair_timing -hold``
          (HOLD_SLACK_MARGIN, 0.15 ns), delay cells released for hold only
-   5     every unchanged cell locked around ``detailed_placement``, then PLACED
+   6     every unchanged cell locked around ``detailed_placement``, then PLACED
          again, wires of changed and moved nets destroyed,
          ``global_route -end_incremental``, ``detailed_route`` with the flow's
          arguments
-   6     up to two more antenna rounds (steps 3 and 5 without timing repair)
-   7     extraction and figures again, ``5_2_route.odb`` written
+   7     up to two more antenna rounds (steps 4 and 6 without timing repair)
+   8     extraction and figures again, ``5_2_route.odb`` written
    ====  ===========================================================================
 
 The timing setup is that of ``flow/grt_repair.tcl``: the SDC written after the
-tree (``5_1_grt.sdc``, scan_en and test_mode free), propagated clocks, and
-the changed nets estimated from Steiner trees while every other net keeps its
-extracted parasitics.
+tree (``5_1_grt.sdc``, scan_en and test_mode free) and propagated clocks.
+Step 3 decides on the extracted parasitics. From step 4 on, every net is
+estimated from Steiner trees, because the resizer stops (EST-0104) once a
+cell added outside it has left a net's estimate stale, and a SPEF read again
+over the estimates gave the same stop. For the same reason the diodes of a
+round are added after its buffers, followed by a new estimate.
 
 2. Run on R6
 ------------
