@@ -99,7 +99,7 @@ account, and signoff/pending has no row starting with 'tool:'.
 | flow/ | block configuration and flow hooks |
 | scripts/ | own checks |
 | signoff/ | sign-off configuration and the specification's limits |
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, design review, hand-off views, integration notes |
 | runs/ | run table and run records |
 
 ## Tools
