@@ -324,10 +324,11 @@ def fit_command(arguments):
 
     extracted = read_spef(arguments.extracted)
     routed, routed_layers, routed_names = read_lengths(Path(arguments.routed) / "lengths.txt", by_layer=True)
+    fit_length = arguments.fit_length
     keep = [index for index, name in enumerate(names)
-            if name in extracted and routed.get(name, 0.0) >= FIT_LENGTH_UM and extracted[name][0] > 0]
+            if name in extracted and routed.get(name, 0.0) >= fit_length and extracted[name][0] > 0]
     if len(keep) < 1000:
-        fail(f"only {len(keep)} nets of at least {FIT_LENGTH_UM:g} um to fit")
+        fail(f"only {len(keep)} nets of at least {fit_length:g} um to fit")
     rows = matrix[keep]
     cap_target = numpy.array([extracted[names[index]][0] for index in keep])
     res_target = numpy.array([extracted[names[index]][1] for index in keep])
@@ -373,7 +374,7 @@ def fit_command(arguments):
     fitted_cap = rows @ cap_vector
     fitted_res = rows @ res_vector
 
-    print(f"fit: {len(keep)} nets of at least {FIT_LENGTH_UM:g} um, "
+    print(f"fit: {len(keep)} nets of at least {fit_length:g} um, "
           f"{long_all.sum()} longer than {CAP_LENGTH_UM:g} um")
     print(f"fit: capacitance within {CAP_TOLERANCE:.0%} on nets over {CAP_LENGTH_UM:g} um: "
           f"{within(fitted_cap[long_all], cap_target[long_all]).mean():.1%} fitted on all, "
@@ -580,6 +581,7 @@ def main():
     fit.add_argument("--routed", required=True)
     fit.add_argument("--out", required=True)
     fit.add_argument("--note", action="append", default=[])
+    fit.add_argument("--fit-length", type=float, default=FIT_LENGTH_UM)
 
     correlate = commands.add_parser("correlate")
     correlate.add_argument("--extracted", required=True)

@@ -15,9 +15,11 @@ from_caller() {
 }
 
 usage() {
-  echo "usage: scripts/rc_fit.sh [-o DIR] [-n RUN] [-g GRT_DB] [-r ROUTED_DB] [-p SPEF_DIR] [-c RC_FILE] [-w FIT_FILE]"
+  echo "usage: scripts/rc_fit.sh [-o DIR] [-n RUN] [-g GRT_DB] [-r ROUTED_DB] [-p SPEF_DIR] [-c RC_FILE] [-w FIT_FILE] [-l UM] [-m MODEL]"
   echo "  -c checks RC_FILE against extraction and fits nothing"
   echo "  -w writes the fit to FIT_FILE as well (kit/rc_fit.tcl)"
+  echo "  -l fits on nets of at least UM routed length (20 unless given)"
+  echo "  -m corrects the judged estimate net by net (pins_density or length_class)"
   exit 2
 }
 
@@ -29,7 +31,9 @@ run_name=""
 spef_dir=""
 check_file=""
 write_file=""
-while getopts "o:n:g:r:p:c:w:h" option; do
+fit_length=20
+model=""
+while getopts "o:n:g:r:p:c:w:l:m:h" option; do
   case $option in
     o) out=$(from_caller "$OPTARG") ;;
     n) run_name=$OPTARG ;;
@@ -38,6 +42,8 @@ while getopts "o:n:g:r:p:c:w:h" option; do
     p) spef_dir=$(from_caller "$OPTARG") ;;
     c) check_file=$(from_caller "$OPTARG") ;;
     w) write_file=$(from_caller "$OPTARG") ;;
+    l) fit_length=$OPTARG ;;
+    m) model=$OPTARG ;;
     *) usage ;;
   esac
 done
@@ -93,7 +99,8 @@ for tool in openroad python3 make; do
   command -v "$tool" > /dev/null || fail "$tool is not installed"
 done
 python3 -c "import numpy" 2> /dev/null || fail "python3 has no numpy"
-for file in "$grt_db" "$routed_db" "$sdc" "$stock" build/kit/kit.mk ${check_file:+"$check_file"}; do
+guide=$(dirname "$grt_db")/route.guide
+for file in "$grt_db" "$routed_db" "$sdc" "$stock" build/kit/kit.mk ${check_file:+"$check_file"} ${model:+"$guide"}; do
   [ -s "$file" ] || fail "missing or empty file $file"
 done
 
@@ -158,15 +165,43 @@ run stock step_sta estimate "$grt_db" "$stock" stock
 if [ -n "$check_file" ]; then
   run checked step_sta estimate "$grt_db" "$check_file" checked
   judge=checked
+  rc_file=$check_file
+  if [ -n "$model" ]; then
+    run features step_sta features "$grt_db" "$stock" features
+  fi
 else
   run features step_sta features "$grt_db" "$stock" features
   run fit python3 scripts/rc_fit.py fit --features "$out/features" --estimate "$out/stock" \
     --stock "$stock" --extracted "${spef[slow]}" --routed "$out/extracted" --out "$out/rc_fit.tcl" \
+    --fit-length "$fit_length" \
     --note "Run ${run_name:-of commit $(git rev-parse --short HEAD)}, global route $grt_db," \
     --note "extraction ${spef[slow]} of $routed_db."
   sed -n '/^  layer/,/^  placement/p' "$logs/fit.log"
   run fitted step_sta estimate "$grt_db" "$out/rc_fit.tcl" fit
   judge=fit
+  rc_file=$out/rc_fit.tcl
+fi
+
+# =============================================================================
+# Net-by-net correction
+# =============================================================================
+
+step_annotated() {
+  RC_TASK=annotated RC_DB=$grt_db RC_FILE=$rc_file RC_SPEF=$out/$model/corrected.spef RC_OUT=$out/$model \
+    session rc_sta.tcl
+}
+
+estimates=(--estimate "stock=$out/stock" --estimate "$judge=$out/$judge")
+if [ -n "$model" ]; then
+  run model python3 scripts/rc_net_model.py --model "$model" --features "$out/features" \
+    --estimate "$out/$judge" --guide "$guide" --extracted "${spef[slow]}" --routed "$out/extracted" \
+    --out "$out/$model"
+  sed -n '/^model/,/^  values/p' "$logs/model.log"
+  run annotated step_annotated
+  rm -f "$out/$model/estimate.spef"
+  ln -s corrected.spef "$out/$model/estimate.spef"
+  judge=$model
+  estimates+=(--estimate "$model=$out/$model")
 fi
 
 # =============================================================================
@@ -177,7 +212,7 @@ fi
 set +e
 python3 scripts/rc_fit.py correlate --extracted "$out/extracted" \
   --spef "typical=${spef[typical]}" --spef "slow=${spef[slow]}" \
-  --estimate "stock=$out/stock" --estimate "$judge=$out/$judge" \
+  "${estimates[@]}" \
   --judge "$judge" --corner slow --report "$out/correlation.txt" 2>&1 | tee "$logs/correlate.log"
 status=${PIPESTATUS[0]}
 set -e

@@ -8,8 +8,8 @@ set task     [env_value RC_TASK]
 set database [need_file [env_value RC_DB]]
 set sdc_file [need_file [env_value RC_SDC]]
 set out      [env_value RC_OUT]
-if {$task ni {features estimate extracted}} {
-  fail "sta: RC_TASK is $task, expected features, estimate or extracted"
+if {$task ni {features estimate annotated extracted}} {
+  fail "sta: RC_TASK is $task, expected features, estimate, annotated or extracted"
 }
 
 foreach lib [env_value RC_LIBS] {
@@ -31,7 +31,7 @@ if {[llength $nets] != [llength [$block getNets]]} {
 # Parasitics
 # =============================================================================
 
-if {$task in {features estimate}} {
+if {$task in {features estimate annotated}} {
   set guided 0
   foreach net [$block getNets] {
     if {[llength [$net getGuides]]} {
@@ -43,6 +43,11 @@ if {$task in {features estimate}} {
   }
   puts "sta: $guided nets with global routes"
   source [need_file [env_value RC_FILE]]
+  if {$task eq "annotated"} {
+    read_spef [need_file [env_value RC_SPEF]]
+    set unannotated [check_annotation "sta: [env_value RC_SPEF]"]
+    puts "sta: every loaded net annotated, $unannotated drivers on nets without loads"
+  }
 } else {
   set routed 0
   foreach net [$block getNets] {
@@ -117,9 +122,13 @@ foreach net $nets {
 close $channel
 need_file $out/nets.txt
 
-set length_option [expr {$task eq "estimate" ? "-global_route" : "-detailed_route"}]
-report_wire_length -net $nets $length_option -verbose -file $out/lengths.txt
-need_file $out/lengths.txt
+# Routes are loaded from the guides only by the estimate, so a session that
+# reads its parasitics writes no lengths.
+if {$task ne "annotated"} {
+  set length_option [expr {$task eq "extracted" ? "-detailed_route" : "-global_route"}]
+  report_wire_length -net $nets $length_option -verbose -file $out/lengths.txt
+  need_file $out/lengths.txt
+}
 
 # =============================================================================
 # Setup slack
