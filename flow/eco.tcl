@@ -489,7 +489,14 @@ proc eco_group_arrivals {} {
     if {$group eq "axil_clk" || [string match gate:* $group]} {
       continue
     }
-    dict set figures $group [cpmd_clk::stats $pins]
+    set sinks {}
+    foreach pin $pins {
+      set master [[[[ord::get_db_block] findITerm $pin] getInst] getMaster]
+      if {![string match *__diode_* [$master getName]]} {
+        lappend sinks $pin
+      }
+    }
+    dict set figures $group [cpmd_clk::stats $sinks]
   }
   return $figures
 }
@@ -506,13 +513,16 @@ proc eco_spread {figures} {
 }
 
 # Groups whose earliest sink lies more than the target below the latest
-# core_clk sink get one more buffer at their root. The arrivals are the
+# core_clk sink get one more buffer below their root cell, so that the nets
+# shared with other groups keep their load. It is legalized before it is
+# sized, because the rows near the clock pins are full and it can land far
+# from its loads. The arrivals are the
 # extracted ones, and each buffer's size is chosen by the change that it
 # makes on placement estimates, since the wires of the new nets are not
 # extracted yet. Every net keeps its estimate from here on, because the
 # resizer refuses to work on a mix of estimates and a SPEF read again
 # (EST-0104).
-proc eco_balance_spread {target} {
+proc eco_balance_spread {block target cells_before} {
   set extracted [eco_group_arrivals]
   lassign [eco_spread $extracted] lo hi
   puts [format "core_clk sinks at ss: %.3f to %.3f ns, spread %.3f ns against %.3f" \
@@ -530,14 +540,14 @@ proc eco_balance_spread {target} {
     if {$need < 0.03 || ![dict exists $roots $group]} {
       continue
     }
-    set by_net [dict create]
-    foreach term [dict get $roots $group] {
-      dict lappend by_net [[$term getNet] getName] $term
-    }
     set buffers {}
-    dict for {net terms} $by_net {
-      lappend buffers [[ord::get_db_block] findInst [cpmd_clk::add_chain_buffer $terms clkspread]]
+    foreach term [dict get $roots $group] {
+      foreach net [cpmd_clk::output_nets [$term getInst]] {
+        lappend buffers [$block findInst [cpmd_clk::add_chain_buffer [cpmd_clk::input_loads $net] clkspread]]
+      }
     }
+    eco_legalize $block $cells_before
+    estimate_parasitics -placement
     set base [lindex [dict get $estimated $group] 1]
     set pins [dict get [cpmd_clk::groups] $group]
     set choice ""
@@ -686,7 +696,7 @@ log_cmd global_route -start_incremental
 eco_split_slow_nets $block $::env(CPMD_ECO_SPLIT_SLEW) $::env(CPMD_ECO_SPLIT_BUFFER)
 set clones [eco_clone_slow_leaves $block $::env(CPMD_ECO_CLOCK_SLEW)]
 utl::info FLW 986 "ECO: $clones clock leaves cloned."
-set spread_buffers [eco_balance_spread $::env(CPMD_ECO_CLOCK_SPREAD)]
+set spread_buffers [eco_balance_spread $block $::env(CPMD_ECO_CLOCK_SPREAD) $cells_before]
 utl::info FLW 987 "ECO: $spread_buffers buffers at clock group roots."
 estimate_parasitics -placement
 
@@ -732,14 +742,11 @@ log_cmd detailed_route {*}$route_args
 # Antenna rounds
 # ==============================================================================
 
-set round 1
-set antennas [check_antennas -report_file $eco_dir/round_${round}_antenna.rpt]
-while {$antennas > 0 && $round < $::env(CPMD_ECO_ANTENNA_ROUNDS)} {
+proc eco_antenna_round {block report route_args} {
   set cells_before       [eco_cells $block]
   set connections_before [eco_connections $block]
   log_cmd global_route -start_incremental
-  set counts [eco_repair_antennas $block $eco_dir/round_${round}_antenna.rpt]
-  utl::info FLW 982 "ECO round [expr {$round + 1}]: [dict get $counts diodes] antenna diodes and [dict get $counts buffers] antenna buffers inserted."
+  set counts [eco_repair_antennas $block $report]
   global_connect
   eco_legalize $block $cells_before
   eco_destroy_wires $block $cells_before $connections_before
@@ -748,8 +755,57 @@ while {$antennas > 0 && $round < $::env(CPMD_ECO_ANTENNA_ROUNDS)} {
   # under a garbled name, so only the first round keeps one
   log_cmd global_route -end_incremental -allow_congestion
   log_cmd detailed_route {*}$route_args
+  return $counts
+}
+
+set round 1
+set antennas [check_antennas -report_file $eco_dir/round_${round}_antenna.rpt]
+while {$antennas > 0 && $round < $::env(CPMD_ECO_ANTENNA_ROUNDS)} {
+  set counts [eco_antenna_round $block $eco_dir/round_${round}_antenna.rpt $route_args]
+  utl::info FLW 982 "ECO round [expr {$round + 1}]: [dict get $counts diodes] antenna diodes and [dict get $counts buffers] antenna buffers inserted."
   incr round
   set antennas [check_antennas -report_file $eco_dir/round_${round}_antenna.rpt]
+}
+
+# ==============================================================================
+# Extracted round
+# ==============================================================================
+
+# The repairs above were judged on estimates. The routed block is extracted
+# again, and what is still slow or short of its setup margin is repaired on
+# the extracted parasitics, then routed once more. Estimating every net
+# first clears the resizer's stale nets, and the SPEF read after it
+# replaces the estimates.
+orfs_write_db $eco_dir/5_2_round.odb
+set spefs [eco_extract $eco_dir/5_2_round.odb round]
+estimate_parasitics -placement
+eco_read_parasitics $spefs
+set checked [eco_figures round]
+if {[dict get $checked slew_slow] > 0 || [dict get $checked clock_over] > 0 ||
+    [dict get $checked setup_slow] < $::env(CPMD_ECO_SETUP_MARGIN) ||
+    [dict get $checked hold_slow] < 0 || [dict get $checked hold_fast] < 0} {
+  set cells_before       [eco_cells $block]
+  set connections_before [eco_connections $block]
+  log_cmd global_route -start_incremental
+  eco_split_slow_nets $block $::env(CPMD_ECO_SPLIT_SLEW) $::env(CPMD_ECO_SPLIT_BUFFER)
+  log_cmd repair_timing -setup -skip_buffer_removal -verbose \
+    -setup_margin $::env(CPMD_ECO_SETUP_MARGIN)
+  unset_dont_use $::env(KIT_HOLD_CELLS)
+  log_cmd repair_timing -hold -verbose \
+    -hold_margin $::env(HOLD_SLACK_MARGIN)
+  set_dont_use $::env(KIT_HOLD_CELLS)
+  global_connect
+  eco_legalize $block $cells_before
+  eco_destroy_wires $block $cells_before $connections_before
+  log_cmd global_route -end_incremental -allow_congestion
+  log_cmd detailed_route {*}$route_args
+  incr round
+  set antennas [check_antennas -report_file $eco_dir/round_${round}_antenna.rpt]
+  if {$antennas > 0} {
+    set counts [eco_antenna_round $block $eco_dir/round_${round}_antenna.rpt $route_args]
+    utl::info FLW 989 "ECO last round: [dict get $counts diodes] antenna diodes and [dict get $counts buffers] antenna buffers inserted."
+    incr round
+  }
 }
 
 if {![design_is_routed]} {
@@ -792,7 +848,7 @@ foreach {key label} $rows {
   puts $report [format "%-34s %10s %10s" $label [dict get $before $key] [dict get $after $key]]
 }
 puts $report ""
-puts $report [format "%-34s %10d" "Antenna rounds" $round]
+puts $report [format "%-34s %10d" "Incremental routes" $round]
 puts $report [format "%-34s %10d" "Run time (s)" [expr {[clock seconds] - $started}]]
 close $report
 puts [exec cat $::env(REPORTS_DIR)/5_2_eco.rpt]
