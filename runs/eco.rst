@@ -48,7 +48,12 @@ The steps are listed in Table 1.
          ``global_route -end_incremental``, ``detailed_route`` with the flow's
          arguments
    7     up to two more antenna rounds (steps 4 and 6 without timing repair)
-   8     extraction and figures again, ``5_2_route.odb`` written
+   8     extraction again, and where slew, clock-pin slew, setup (0.05 ns
+         margin) or hold still miss, one round on the extracted parasitics:
+         every net estimated and the SPEF read over it, nets over 0.65 ns
+         split, ``repair_timing -setup`` and ``-hold``, step 6, and one
+         antenna round if needed
+   9     extraction and figures again, ``5_2_route.odb`` written
    ====  ===========================================================================
 
 The timing setup is that of ``flow/grt_repair.tcl``: the SDC written after the
@@ -178,3 +183,60 @@ added 2 slew buffers and 114 hold buffers, and routed with 3 markers. The
 second placed 6 diodes and 1 buffer and the third 2 diodes. The three
 incremental routes ended with 3, 6 and 9 markers, so the stage again leaves
 more markers than it found.
+
+7. Run X2: extracted decisions on R8's routed database
+------------------------------------------------------
+
+R8 left 10 slew pins at ss on long nets into the SRAM pin buffers, 16 clock
+pins over 150 ps at tt, one antenna net and a ``core_clk`` spread of
+0.850 ns. The slow nets and clock pins had been judged on Steiner
+estimates, and the tree's groups had been balanced on placement estimates,
+so the stage now takes these decisions on its own extraction (steps 3 and
+8 of Table 1). A buf_16 driving 1,100 um into ``u_bm_ram2``'s pin buffer,
+for instance, was estimated under the limit and extracted at 0.998 ns. The
+three clock leaves with slow sinks were each loaded to about 0.14 pF by one
+far sink, and the kit's clkbuf_16 drives some 1 ns/pF at tt.
+
+Run X2 is the stage run by ``make eco-rerun`` on a copy of R8's checkout and
+``5_2_drt.odb``, at 8 threads, from the flow of commit a240e0a, followed by
+fill, finish, GDS, ``scripts/views.sh`` and a full ``signoff run``. Two
+earlier tries stopped in the resizer (EST-0104) once diodes added outside
+it had left nets stale, which the estimates before each antenna round now
+prevent. A third tried put the group buffer on the root net that every
+``core_clk`` group shares. Legalization moved it 212 um from its loads, the
+root net gained 0.053 pF, every ``core_clk`` group arrived 0.12 ns later,
+and ``axil_clk`` fell to -0.305 ns against ``core_clk``. The buffer now goes
+below the group's own root cell and is legalized before it is sized.
+Table 4 gives X2.
+
+.. table:: Table 4. ECO stage in run X2 on R8's routed database
+
+   =====================================  ========  ========  ========
+   figure                                 before    round     after
+   =====================================  ========  ========  ========
+   setup WNS at ss (ns)                   +0.089    -0.015    +0.002
+   hold WNS at ff (ns)                    +0.037    +0.084    +0.148
+   slew violators at ss (0.75 ns)         14        0         0
+   worst clock-pin slew at ss (ns)        0.277     0.189     0.189
+   clock pins over 0.20 ns at ss          22        0         0
+   ``core_clk`` spread at ss (ns)         0.864     0.690     0.695
+   nets over the antenna ratio            40        0         0
+   router markers                         3         n/a       15
+   =====================================  ========  ========  ========
+
+The round column is the extraction after the three antenna rounds, before
+the last round on extracted parasitics. The first pass split 69 nets at
+their midpoint, cloned 3 clock leaves (one far sink each) and put one
+clkbuf_2 below the root of the ungated ``core_clk`` group (0.165 ns asked
+0.164). The last round split 14 more nets over 0.65 ns, resized 2 cells for
+setup (+0.052 ns on its own parasitics) and added 61 hold buffers, and its
+route gave back 0.05 ns of that. The stage took 37 minutes with five
+incremental routes.
+
+Sign-off of X2 (``build/signoff/cpmd`` in the copy) passed every check but
+record, since the run was not recorded: setup +0.0017 ns at ss, hold
++0.148 ns at ff, electrical, clocks (120 ps at tt), antenna, routing, drc
+and lvs. ``scripts/measure.sh`` passed with a ``core_clk`` spread of
+0.695 ns at ss and ``axil_clk`` at -0.190 ns, and the margin table passed.
+The setup margin of 2 ps is thin, and the router's own report still counts
+15 markers that the sign-off routing and drc checks do not see.
