@@ -34,9 +34,10 @@ own run. The views are written from the final routed database
    cpmd_slow.spef         extracted parasitics, max RC                         OpenRCX extract_parasitics
    cpmd_typical.spef      extracted parasitics, nominal RC                     OpenRCX extract_parasitics
    cpmd_fast.spef         extracted parasitics, min RC                         OpenRCX extract_parasitics
-   cpmd_func.sdc          functional mode constraints                          copy of constraints/cpmd_func.sdc
-   cpmd_shift.sdc         scan shift mode constraints                          copy of constraints/cpmd_shift.sdc
-   cpmd.manifest          size and SHA-256 of each view, source database       scripts/views.sh
+   cpmd_func.sdc          functional mode constraints, standalone              write_sdc from constraints/cpmd_func.sdc
+   cpmd_shift.sdc         scan shift mode constraints, standalone              write_sdc from constraints/cpmd_shift.sdc
+   cpmd.manifest          size and SHA-256 of each view, source database, SDC  scripts/views.sh
+                          sources
    =====================  ===================================================  ====================================
 
 The logs of each step, and the time that it took, are kept in
@@ -182,23 +183,125 @@ an LVS netlist, since the decaps are missing.
 Constraints
 ===========
 
-cpmd_func.sdc and cpmd_shift.sdc are byte copies of the block's mode
-constraints, checked against the originals. They time the block itself and
-depend on two things outside the file. The variable ``::clock_tree_built``
-must be 1 for a built tree, which makes every clock propagated. The port
-budgets are set with ``at_mean_arrival``, which the files take from the
-sign-off tool's ``sdc.tcl`` by its installed path, so that the budgets count
-from the mean clock arrival at the registers. A timer without that helper
-cannot read the files as they stand. Both files are read on the final
-database, and any warning from the timer fails the step.
+cpmd_func.sdc and cpmd_shift.sdc hold the constraints of each mode as the
+timer applies them on the final database, and read without any other file.
+The block's own files, ``constraints/cpmd_func.sdc`` and
+``constraints/cpmd_shift.sdc``, cannot serve the integrator as they stand.
+They take ``at_mean_arrival`` from the sign-off tool's ``sdc.tcl`` by its
+installed path, so that the port budgets count from the mean clock arrival at
+the registers, and they propagate the clocks only when ``::clock_tree_built``
+is 1.
+
+Each mode's own file is therefore read with the tree built, in an OpenROAD
+session that holds the typical Liberty of Table 2, the routed database and
+cpmd_typical.spef, and the constraints in effect are written with
+``write_sdc -no_timestamp -digits 6``. Every clock is propagated, and every
+port budget is a plain number with the register clock pin that it counts from
+(``-reference_pin``). Table 5 gives those pins, which are the same in both
+modes.
+
+.. table:: Table 5. Reference pins of the port budgets
+
+   ========  =====================================  =============================
+   Clock     Reference pin                          Ports
+   ========  =====================================  =============================
+   core_clk  ``u_bmu/ref_q6[2]$_DFF_P_/CLK``        sample and LLR streams, scan
+   axil_clk  ``u_regs.h_first$_SDFFE_PN0P_/CLK``    AXI4-Lite
+   ========  =====================================  =============================
+
+Each pin is the register whose clock arrival lies nearest the mean of its
+clock at the typical corner with extracted parasitics. Sign-off chooses the
+pin afresh at each corner, while the delivered files name one. On R8 the
+named pins lie within 1.7 ps of the mean at every corner, so a port path at
+the slow or fast corner is timed within about that much of sign-off. Table 6
+gives the arrival at each pin less the mean, measured once with the sign-off
+helper on R8's SPEF of each corner. The step itself does not measure it.
+
+.. table:: Table 6. Reference pin arrival against the mean, run R8 (ps)
+
+   ==============  ================  ================
+   Corner          core_clk          axil_clk
+   ==============  ================  ================
+   ss_100C_1v60    -1.7              +1.7
+   tt_025C_1v80    0.0               +0.7
+   ff_n40C_1v95    +1.1              +0.4
+   ==============  ================  ================
+
+The timer writes the constraints in its own form. The clock uncertainty
+between the two clocks is given for each pair of edges, and the 5% derate
+without ``-cell_delay`` or ``-net_delay``, which covers both. The SRAM
+derates name the kit's SRAM libraries
+(``sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C_lib`` and
+``sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_lib``), so the top must read
+the SRAM Liberty of the kit under those names. set_driving_cell names no
+library and binds at every corner.
+
+The block's own files are not delivered. The flow and sign-off read them from
+``constraints/``, and the manifest records the SHA-256 of each one beside the
+file written from it. Two files of one mode in the hand-off would let the
+integrator read the one that needs the sign-off tool.
+
+Each written file is checked in two ways, and the step fails at the first
+difference. The file must hold SDC commands and object queries only, with no
+``source``, no variable and no file path. It is then read with ``read_sdc``
+in a fresh session with the same Liberty, database and SPEF, in which neither
+the helper nor ``::clock_tree_built`` exists, and its timing summary must
+equal that of the session that read the original, line for line. The summary
+holds the following, all as printed by the timer:
+
+- the number of constrained endpoints of each path group, for setup and hold
+- the worst setup and hold slack of each path group (``report_checks -format
+  slack_only``), the total negative slack (``report_tns``) and the worst slack
+  (``report_worst_slack``), at four decimals
+- ``check_setup -verbose``
+- the worst setup and hold slack through each port, at six decimals
+- the slack of every constrained endpoint (``report_checks -format end``), at
+  four decimals
+
+The summaries are kept as ``logs/sdc_<mode>.original.txt`` and
+``logs/sdc_<mode>.written.txt``. Run R8's final database, with
+cpmd_typical.spef from R8's own views, gave Table 7 with
+``scripts/views.sh -o OUT -s "sdc manifest" 6_final.odb``. Both summaries
+were equal in both modes (58,038 lines in func and 58,016 in shift). The step
+took 117 s.
+
+.. table:: Table 7. Timing of the written constraints, run R8, typical corner
+
+   ======================  =========  ===========  ==========  ===========
+   Path group              func       func slack   shift       shift slack
+                           endpoints  (ns)         endpoints   (ns)
+   ======================  =========  ===========  ==========  ===========
+   setup, path delay       2          2.1198       2           2.1198
+   setup, axil_clk         229        3.5512       229         17.3012
+   setup, core_clk         28,665     3.7517       28,654      18.8720
+   hold, axil_clk          229        0.2839       229         0.2839
+   hold, core_clk          28,665     0.2492       28,654      0.2492
+   ======================  =========  ===========  ==========  ===========
+
+The total negative slack was 0 for setup and hold, and check_setup reported
+nothing, in both modes. Standalone OpenSTA, reading R8's cpmd.v with the same
+SPEF and each written file, printed the same worst slack for every path group.
+
+The check was shown to fail on two altered copies of the written functional
+file, each read by ``scripts/views_sdc.tcl`` with the step's settings. With ``source /opt/signoff/sdc.tcl`` as its first line, the copy failed
+the first test at line 1. With the maximum input delay of
+``s_axis_tdata[3]`` lowered from 4.5 to 4.4 ns, it failed the second at the
+port's line::
+
+  original   s_axis_tdata[3]              6.156071     0.495819
+  standalone s_axis_tdata[3]              6.256072     0.495819
+
+The endpoint counts and the worst slack of every path group were unchanged in
+that case, because the port's path is not the worst of core_clk. The port
+and endpoint slacks are in the summary for this reason.
 
 Checks
 ======
 
-Table 5 gives the check that each step makes. A missing input, a tool error
+Table 8 gives the check that each step makes. A missing input, a tool error
 or a failed check stops the run with ``views: FAIL``.
 
-.. table:: Table 5. Checks by step
+.. table:: Table 8. Checks by step
 
    ========  ==========================================================================
    Step      Check
@@ -215,8 +318,12 @@ or a failed check stops the run with ``views: FAIL``.
    lib       every loaded net annotated; every port in the model, and every port with
              an arc unless it is constant in the mode or unconnected; the model reads
              in standalone OpenSTA and in Yosys
-   sdc       both modes read on the final database without a timer warning
-   manifest  every view present and not empty; the SDC copies equal the originals
+   sdc       each mode's constraints read on the final database with the typical SPEF
+             without a timer warning; the written file holds SDC commands only, with
+             no source, variable or file path; read alone in a fresh session, it gives
+             the original's timing summary line for line
+   manifest  every view present and not empty; each written SDC, its original and the
+             database unchanged since the sdc step
    ========  ==========================================================================
 
 The script is run as ``scripts/views.sh [-o DIR] [-s STEPS] [DATABASE [GDS]]``.
@@ -224,4 +331,5 @@ Without arguments it reads the final database and GDS of the flow and writes
 every view into ``build/views``. A subset of steps (``-s "lef lib"``) can be
 run on an earlier database. On a database without routing the models are then
 made from placement estimates, which the Liberty comment states, and the spef
-step fails.
+step fails. The sdc step reads cpmd_typical.spef, so it needs the spef step
+to have run on the same database.

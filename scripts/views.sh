@@ -249,10 +249,29 @@ step_lib() {
 # =============================================================================
 
 step_sdc() {
-  local mode
+  local spef=$out/${top}_typical.spef
+  local mode original written
+  [ -s "$spef" ] || { echo "error: sdc: $spef is needed, run the spef step"; return 1; }
+  if [ "$spef" -ot "$database" ]; then
+    echo "error: sdc: $spef is older than $database"
+    return 1
+  fi
+
   for mode in func shift; do
-    cp "constraints/${top}_$mode.sdc" "$out/${top}_$mode.sdc"
-    VIEWS_LIBS=${libs[typical]} VIEWS_SDC=$out/${top}_$mode.sdc tcl views_sdc.tcl
+    original=constraints/${top}_$mode.sdc
+    written=$out/${top}_$mode.sdc
+    rm -f "$written" "$logs/sdc_$mode".*
+
+    # Constraints in effect, written by the timer
+    VIEWS_LIBS=${libs[typical]} VIEWS_SPEF=$spef VIEWS_SDC=$original VIEWS_SDC_OUT=$written \
+      VIEWS_TIMING=$logs/sdc_$mode.original.txt tcl views_sdc.tcl
+
+    # Standalone read in a fresh session
+    VIEWS_LIBS=${libs[typical]} VIEWS_SPEF=$spef VIEWS_SDC=$written \
+      VIEWS_TIMING=$logs/sdc_$mode.written.txt VIEWS_TIMING_REFERENCE=$logs/sdc_$mode.original.txt \
+      tcl views_sdc.tcl
+
+    sha256sum "$original" "$written" "$database" > "$logs/sdc_$mode.sha256"
   done
   if grep -q '^\[WARNING STA' "$logs/sdc.log"; then
     echo "error: sdc: the timer warned while reading the constraints"
@@ -280,17 +299,23 @@ step_manifest() {
     echo "error: manifest: missing ${missing[*]}"
     return 1
   fi
+  local generated=()
   for mode in func shift; do
-    if [ -e "$out/${top}_$mode.sdc" ] && ! cmp -s "constraints/${top}_$mode.sdc" "$out/${top}_$mode.sdc"; then
-      echo "error: manifest: ${top}_$mode.sdc differs from constraints/${top}_$mode.sdc"
+    [ -e "$out/${top}_$mode.sdc" ] || continue
+    if ! sha256sum --quiet -c "$logs/sdc_$mode.sha256" > /dev/null 2>&1; then
+      echo "error: manifest: ${top}_$mode.sdc, its original or the database changed after the sdc step, run it again"
       return 1
     fi
+    generated+=("${top}_$mode.sdc from constraints/${top}_$mode.sdc sha256 $(head -c 64 "$logs/sdc_$mode.sha256")")
   done
 
   {
     echo "# $top hand-off views, written by scripts/views.sh"
     echo "# database $database sha256 $(sha256sum "$database" | cut -d' ' -f1)"
     [ -e "$out/$top.gds" ] && echo "# gds      $gds"
+    for file in "${generated[@]}"; do
+      echo "# sdc      $file, written by scripts/views_sdc.tcl"
+    done
     [ ${#missing[@]} -eq 0 ] || echo "# not written: ${missing[*]}"
     printf "# %-12s  %-64s  %s\n" "bytes" "sha256" "file"
     for file in "${views[@]}"; do
