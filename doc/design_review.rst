@@ -119,7 +119,7 @@ given by name.
        the BM RAMs use port 0 alone (170 fewer nets), and the channels are
        sized from their nets (Specification 8).
      - Flow check: density map and channel overflow after the first
-       placement and global route. Density map and per-channel overflow of the first global route are in the run records. Global route of runs R1, R3 and R6 ended with no overflow. Detailed routing left 990 markers at the SRAM pin rows in run R1 and 783 in run R4 with the macros on the met3 tracks; with the macros also moved in x to the via3 window (run E2), run R6 left 152, 80 of them on the MF RAMs' east edges. With met4 obstructions along every side pin edge and a track line inside the far edge of the 1 KB macros (run E3), the one-macro cases route clean and run R8's detailed route left 3 markers, 9 after its ECO.
+       placement and global route. Density map and per-channel overflow of the first global route are in the run records. Global route of runs R1, R3 and R6 ended with no overflow. Detailed routing left 990 markers at the SRAM pin rows in run R1 and 783 in run R4 with the macros on the met3 tracks; with the macros also moved in x to the via3 window (run E2), run R6 left 152, 80 of them on the MF RAMs' east edges. With met4 obstructions along every side pin edge and a track line inside the far edge of the 1 KB macros (run E3), the one-macro cases route clean and run R8's detailed route left 3 markers, 9 after its ECO. Sign-off of run R9 found the routing and drc checks clean.
    * - DR-8
      - Turned 90 degrees, a macro's met4 supply rails run parallel to the
        met5 straps, so a uniform grid never reaches them and the supply of
@@ -186,7 +186,7 @@ given by name.
      - The clock pins must be within 0.25 ns of each other, and the SDC adds
        this to the setup and hold uncertainty between the clocks in both
        directions (Specification 7.1).
-     - SDC and timing sign-off. In both mode SDCs. The early sign-off passes; timing sign-off of run R6: sdc and constrained pass, and setup (+0.137 ns at ss) and hold (+0.083 ns at ff) are met in both modes at every corner. Inside the block, scripts/measure.sh holds the axil_clk tree within 0.25 ns of the core_clk mean at every corner and mode: run R6 missed it (-0.454 ns at ss); the clock structure of run R8 balances axil_clk to the mean of every core_clk sink (+0.06 ns at ss at the clock-tree stage, estimate).
+     - SDC and timing sign-off. In both mode SDCs. The early sign-off passes; timing sign-off of run R6: sdc and constrained pass, and setup (+0.137 ns at ss) and hold (+0.083 ns at ff) are met in both modes at every corner. Inside the block, scripts/measure.sh holds the axil_clk tree within 0.25 ns of the core_clk mean at every corner and mode: run R6 missed it (-0.454 ns at ss); the clock structure of run R8 balances axil_clk to the mean of every core_clk sink (+0.06 ns at ss at the clock-tree stage, estimate). Run R9 is signed off: setup +0.0017 ns at ss and hold +0.148 ns at ff in both modes at every corner, and axil_clk within -0.190 ns of the core_clk mean at ss (scripts/measure.sh, extracted).
    * - DR-15
      - The rule that sets LANES to come nearest 38,000 cells picks 7,
        because one lane less brings the planned 39,000 nearer. The paired

@@ -20,11 +20,13 @@ SRAM macros inside. The die is 2,269.64 x 1,621.12 um, and the core of
 the north and west edges and its supply pins on met5 at the east and west
 edges. Its views are described in the cpmd Hand-off Views.
 
-The figures are those of run R8 (commit abc848a) unless a figure names
-another source. Sign-off figures come from that run's
-``build/signoff/cpmd/report.json``, and the run is recorded in
-``runs/route_r8.rst``. R8 is not signed off, and section 10 lists what is
-still open.
+The block is signed off in run R9 (commit a240e0a, ``runs/route_r9.rst``),
+and the clock figures of Table 2 are that run's. The other figures are
+those of run R8 (commit abc848a, ``runs/route_r8.rst``) unless a figure
+names another source. R9 has R8's databases up to the detailed route, so
+the pins, grid and scan chains are the same, and its power and drop differ
+by less than 0.2 mW. Sign-off figures come from each run's
+``build/signoff/cpmd/report.json``.
 
 Clocks
 ======
@@ -59,22 +61,22 @@ to within 1 fs). The port-register skew is the widest difference between a
 port register's clock and that mean, from the ``port_skew`` items of the
 sign-off ``clocks`` check.
 
-.. table:: Table 2. Clock arrival by corner, run R8 sign-off
+.. table:: Table 2. Clock arrival by corner, run R9 sign-off
 
    ==============  ===============  ===============  ===============  ==================
    Corner          core_clk mean    axil_clk mean    axil minus core  core_clk port
                    (ns)             (ns)             (ns)             register skew (ns)
    ==============  ===============  ===============  ===============  ==================
-   ss_100C_1v60    4.475            4.324            -0.151           0.448
-   tt_025C_1v80    2.485            2.354            -0.131           0.226
-   ff_n40C_1v95    1.643            1.563            -0.081           0.136
+   ss_100C_1v60    4.503            4.322            -0.181           0.321
+   tt_025C_1v80    2.500            2.352            -0.148           0.158
+   ff_n40C_1v95    1.653            1.562            -0.091           0.090
    ==============  ===============  ===============  ===============  ==================
 
 ``scripts/measure.sh`` reports the same means with the SDC's 5% late derate,
-1.05 times the figures of Table 2 (4.699 ns for ``core_clk`` at ss, as in
-``runs/route_r8.rst``). On R8's sign-off parasitics it puts the
-``core_clk`` sinks between 4.229 and 5.078 ns at ss, 2.371 and 2.833 ns at
-tt, and 1.583 and 1.865 ns at ff (``build/measure/clocks_*_func.tsv``). The
+1.05 times the figures of Table 2 (4.728 ns for ``core_clk`` at ss, as in
+``runs/route_r9.rst``). On R9's sign-off parasitics it puts the
+``core_clk`` sinks within 0.695 ns of each other at ss, 0.378 ns at tt and
+0.228 ns at ff (``build/measure/clocks_*_func.tsv``). The
 port budgets of the cpmd Interface (section 3) count from the mean arrival,
 so a top path into or out of the block sees that mean as the block's clock
 latency. The timing models carry the minimum and maximum clock tree paths
@@ -247,23 +249,13 @@ are given in the cpmd Hand-off Views. R8's views come from the same
 Open Items
 ==========
 
-R8's sign-off verdict is FAIL, with 23 checks passed. Routing and drc failed
-only because their pending rows had nothing left under them, and those rows
-have since been removed. The following items are still open:
-
-- The ``core_clk`` spread at ss_100C_1v60 is 0.850 ns against the 0.8 ns of
-  the cpmd Specification (``scripts/measure.sh``).
-- 16 of 11,006 clock pins exceed the 150 ps clock slew at tt_025C_1v80, at
-  up to 170 ps.
-- 10 pins exceed the 0.75 ns slew limit at ss_100C_1v60.
-- One net breaks the antenna rule on met1 (407.16 against 400).
-- No run is recorded in ``runs/signoff.csv``.
-
-The spread has its row in ``signoff/pending``. The slew and antenna items
-are targets of the ECO stage (``runs/eco.rst``), which no full sign-off run
-has yet followed. A later run can move the clock arrivals of Table 2, so the
-top must take its clock figures from the views of the run that it
-integrates.
+R9's sign-off verdict is SIGNOFF PASS with 28 checks passed, recorded in
+``runs/signoff.csv``. Setup passes by 1.7 ps at ss_100C_1v60, so the block
+leaves no setup margin inside its own paths to the top. The RC correlation
+targets of the flow are missed (``runs/rc_fit.rst``), which affects the
+estimates before routing and not the signed-off figures. A later run can
+move the clock arrivals of Table 2, so the top must take its clock figures
+from the views of the run that it integrates.
 
 Pin Map Tables
 ==============

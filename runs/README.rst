@@ -48,6 +48,8 @@ typical-only SRAM views. Cells are standard cells without the macros.
    R8    abc848a  detailed route      +0.089     n/a         +0.037    n/a         3       n/a          n/a      route_r8.rst
    R8    abc848a  ECO                 +0.093     n/a         +0.146    n/a         9       n/a          n/a      eco.rst
    R8    abc848a  GDS, full sign-off  +0.093     0.00        +0.146    n/a         0       854,826      72,171   route_r8.rst
+   R9    a240e0a  ECO                 +0.002     n/a         +0.148    n/a         15      n/a          n/a      route_r9.rst
+   R9    a240e0a  GDS, full sign-off  +0.0017    0.00        +0.148    n/a         0       857,146      72,370   route_r9.rst
    E1    3bfbd55  SRAM read at 3 ns   2.12       n/a         n/a       n/a         n/a     n/a          n/a      sram_read.rst
    E2    a5933dd  one-macro route     n/a        n/a         n/a       n/a         136/10  n/a          n/a      macro_edges.rst
    E3    bd4c8ed  one-macro route     n/a        n/a         n/a       n/a         0       n/a          n/a      macro_edges.rst
@@ -69,7 +71,9 @@ types with the edge obstructions, and R6's global route routed again with
 them. X1 is the ECO stage run on a copy of R6's routed database, with its
 own extraction (hold at ff, markers of the router's report). X2 is the
 ECO of commit a240e0a run on a copy of R8's routed database, then taken to
-GDS and a full sign-off, which passed every check but record. The R5 rows after global route are of the
+GDS and a full sign-off, which passed every check but record. R9 is a clean
+checkout of the same commit, whose databases up to the detailed route equal
+R8's, and it is the signed-off run. The R5 rows after global route are of the
 database reloaded afresh; its detailed route ran with the antenna repair
 after it left out on the command line. The sign-off DRC column gives the
 router markers that the routing check counts, and the cells of those rows are the placed cells.

@@ -240,3 +240,6 @@ and lvs. ``scripts/measure.sh`` passed with a ``core_clk`` spread of
 0.695 ns at ss and ``axil_clk`` at -0.190 ns, and the margin table passed.
 The setup margin of 2 ps is thin, and the router's own report still counts
 15 markers that the sign-off routing and drc checks do not see.
+
+Run R9, a clean checkout of a240e0a, routed to the same database as R8 and
+repeated X2's ECO figure for figure (route_r9.rst).

@@ -194,7 +194,10 @@ The table is now rebuilt by ``make signoff`` after every sign-off run
    modes            func 0 failing, worst 0.093 ns; shift 0 failing, worst 1.708 ns
    margin table: PASS, run R8: each of the 0 endpoints failing after extraction was on every stage list
 
-No endpoint fails after extraction. Table 5b gives the list lengths.
+No endpoint fails after extraction. Table 5b gives the list lengths. Run
+R9 (commit a240e0a), whose stages up to the detailed route equal R8's, has
+the same lists, and its table, made by ``make signoff``, passed with no
+endpoint failing after extraction (func worst +0.002 ns, shift +1.709 ns).
 
 .. table:: Table 5b. Stage lists of run R8
 

@@ -13,75 +13,77 @@ is one flat block on sky130hd at 80 MHz with eight OpenRAM macros.
 
 ## Targets and measured results
 
-The table gives each target of the specification against the figure measured
-so far and the run that gave it. Runs are listed in runs/README.rst. The
-sign-off figures are those of run R8, made by `make signoff` in a clean
-checkout of commit abc848a, from synthesis to GDS and a full `signoff run`
-in both modes at every corner (runs/route_r8.rst); earlier figures name
-their run.
+The table gives each target of the specification against its measured figure
+and the run that gave it. Runs are listed in runs/README.rst. The sign-off
+figures are those of run R9, made by `make signoff RUN=R9
+SIGNOFF_FLAGS=--record` in a clean checkout of commit a240e0a, from synthesis
+to GDS and a full `signoff run` in both modes at every corner
+(runs/route_r9.rst). Later commits change records, documents, the landing
+checks and the hand-off SDC step only.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | FAIL: 23 checks passed; routing and drc failed only because their pending rows had nothing left under them (rows removed since); clocks failed (clock-pin slew at tt); antenna, electrical and record open | run R8 |
-| setup, func, ss_100C_1v60 | slack >= 0 at 12.5 ns | +0.093 ns | run R8, extracted |
-| hold, both modes, every corner | slack >= 0 | +0.146 ns (ff) | run R8, extracted |
-| clock-pin slew at tt | at most 150 ps | 170 ps, 16 of 11,006 pins over | run R8 |
-| port skew, core_clk | at most 0.5 ns | 0.448 ns at ss | run R8 |
-| axil_clk against core_clk insertion | within 0.25 ns | -0.158 ns at ss, -0.138 at tt, -0.085 at ff | run R8, scripts/measure.sh |
-| core_clk insertion and spread | at most 5.0 ns and 0.8 ns | 4.699 ns and 0.850 ns at ss | run R8, scripts/measure.sh |
-| routing | clean | 0 markers | run R8 |
-| DRC, LVS | clean | 0 markers; LVS clean | run R8 |
-| antennas | none | 1 net (met1, 407.16 against 400) | run R8 |
-| electrical slew | at most 0.75 ns | 10 pins at ss, none at tt or ff; worst 0.998 ns | run R8 |
-| power, IR drop | drop within 3% | 193.4 mW; 0.64% | run R8 |
-| global-route overflow | none | 0 | run R8 |
-| RC correlation | 200 worst within 250 ps; 90% of nets over 100 um within 8% | 199 of 200; 45.3% (fit of R6, in the kit from 4265ff0) | run R6, runs/rc_fit.rst |
-| margin table | every extracted failure under every earlier margin | passes, no endpoint fails after extraction | run R6, runs/margin_table.rst |
-| outline | 1.4:1, 46% of the open area | 2,269.64 x 1,621.12 um, 46.45% (60.29% placed) | RTL freeze, scripts/measure.sh on run R8 |
-| scan | 8 chains, every flop | 8 chains of 1,375 to 1,376, 11,005 flops, 1 lockup; shift simulation passes | run R8, scripts/scan_shift.sh |
-| four-state after reset | no unknown control output | passes, 3,009 cycles | run R8, scripts/four_state.sh |
-| throughput | one symbol every 16 cycles | 16.0 cycles, 5.0 Msym/s | run R8, bench workload |
-| latency | at most 100 symbols | 67.06 symbols (13.41 us) | run R8, bench workload |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, recorded in runs/signoff.csv | run R9 |
+| setup, both modes, every corner | slack >= 0 at 12.5 ns | +0.0017 ns at ss (func) | run R9, extracted |
+| hold, both modes, every corner | slack >= 0 | +0.148 ns at ff | run R9, extracted |
+| clock-pin slew at tt | at most 150 ps | 120 ps | run R9 |
+| port skew, core_clk | at most 0.5 ns | 0.321 ns at ss | run R9 |
+| axil_clk against core_clk insertion | within 0.25 ns | -0.190 ns at ss, -0.156 at tt, -0.096 at ff | run R9, scripts/measure.sh |
+| core_clk insertion and spread | at most 5.0 ns and 0.8 ns | 4.728 ns and 0.695 ns at ss | run R9, scripts/measure.sh |
+| routing | clean | clean (sign-off routing check) | run R9 |
+| DRC, LVS | clean | clean | run R9 |
+| antennas | none | none | run R9 |
+| electrical slew | at most 0.75 ns | no pin over; worst 0.62 ns at ss (SRAM address pin) | run R9 |
+| power, IR drop | drop within 3% | 193.6 mW; 0.64% | run R9 |
+| global-route overflow | none | 0 | run R9 |
+| RC correlation | 200 worst within 250 ps; 90% of nets over 100 um within 8% | 187 of 200; 44.6% (kit values); best of three attempts 182 and 69.4% | run R8, runs/rc_fit.rst |
+| margin table | every extracted failure under every earlier margin | passes, no endpoint fails after extraction | run R9, `make margin-table` |
+| outline | 1.4:1, 46% of the open area | 2,269.64 x 1,621.12 um, 46.45% at the start | RTL freeze, scripts/measure.sh on run R9 |
+| scan | 8 chains, every flop | 8 chains of 1,375 to 1,376, 11,005 flops, 1 lockup; shift simulation passes | run R9, scripts/scan_shift.sh |
+| four-state after reset | no unknown control output | passes | run R9, scripts/four_state.sh |
+| throughput | one symbol every 16 cycles | 16.0 cycles, 5.0 Msym/s | run R9, bench workload |
+| latency | at most 100 symbols | 67.06 symbols (13.41 us) | run R9, bench workload |
 | lanes | 6 to 8 | 8 | CAPS register, bench workload |
-| cells | about 38,000 | 57,957 at synthesis; 72,171 placed (ceiling 76,000) | runs S2, R8 |
-| coverage | 90% of lines and branches | 100% and 100% | run R8 sign-off |
-| mutants | 26 of 30, 14 of 20 | passes | run R8 sign-off |
+| cells | about 38,000 | 57,957 at synthesis; 72,370 placed (ceiling 76,000) | runs S2, R9 |
+| coverage | 90% of lines and branches | 100% and 100% | run R9 sign-off |
+| mutants | 26 of 30, 14 of 20 | passes | run R9 sign-off |
 
 ## Status
 
-The block is not signed off, and the RTL is frozen at commit 3bfbd55. The
-outline that the plan's utilization rule gives from the frozen netlist is a
-die of 2,269.64 x 1,621.12 um (3,679,359 um2) with a core of 2,249.40 x
-1,599.36 um (doc/specification.rst, Outline). Later RTL changes need a reason
-from a report, a review or a failing test. The runs so far called for none:
-their failures lie in the floorplan, clock tree and routing.
+The block is signed off: `make signoff` from a clean checkout gives SIGNOFF
+PASS in both modes at every corner with the fitted RC values in place, and
+the scan shift, four-state, measurement and margin-table scripts pass (run
+R9). The RTL is frozen at commit 3bfbd55. The outline that the plan's
+utilization rule gives from the frozen netlist is a die of 2,269.64 x
+1,621.12 um (3,679,359 um2) with a core of 2,249.40 x 1,599.36 um
+(doc/specification.rst, Outline).
 
 Closed: the specification, the reference model, the full RTL and the
 testbench, coverage and mutants, the kit layer with the fitted layer RC of
 run R6, both mode SDCs, the flow from synthesis to GDS with its own
 floorplan, scan, clock structure, SRAM pin buffers, pin-edge obstructions,
-ECO stage, margins and hand-off views (`make views`), `make signoff` from a
-clean checkout to a full verdict (runs R6 and R8), the scan shift,
-four-state and measurement scripts, and the RC fit and margin-table tooling.
-In run R8 timing in both modes at every corner, routing, DRC, LVS, port
-skew, the balance of axil_clk against core_clk, throughput, utilization and
-IR drop pass.
+the ECO stage on extracted parasitics (runs/eco.rst), margins and the margin
+table rebuilt by every `make signoff`, hand-off views with stand-alone SDCs
+(`make views`, doc/views.rst), integration notes (doc/integration.rst), and
+`make signoff` from a clean checkout to SIGNOFF PASS (run R9).
 
-Open, each with its figure in signoff/pending:
+Open:
 
-- Clock-pin slew at tt: 16 pins at up to 170 ps against 150 ps (run R8).
-- core_clk spread 0.850 ns at ss against the 0.8 ns of the specification
-  (run R8, scripts/measure.sh; 1.889 ns in R6).
-- Slew: 10 pins at ss over 0.75 ns, on long nets into the SRAM pin buffers
-  (run R8).
-- Antenna: 1 net, on met1 at 407.16 against 400 (run R8). The flow's own
-  repair after detailed routing crashes because a new session names its
-  diodes like those of the global route (runs/eco.rst, section 4); the ECO
-  stage inserts its own.
-- No run recorded in runs/signoff.csv; the first signed-off run will be.
-- The margin table was not rebuilt for R8. The RC fit misses its
-  capacitance target (run R6), and the cell count is 52% above the planned
-  38,000 (runs/synthesis.rst).
+- RC correlation: the fitted values give 44.6% of nets over 100 um within
+  8% of extraction against 90%, and 187 of the 200 worst endpoints within
+  250 ps. Three attempts did not reach either target (runs/rc_fit.rst,
+  section 7), and the row rc_correlation in signoff/pending holds the figure
+  and the cause.
+- Setup passes by 1.7 ps at ss. The ECO's last round on extracted
+  parasitics reached +0.052 ns on its own estimate of the rerouted nets, and
+  the route gave back 0.05 ns.
+- The router's own report of the ECO counts 15 markers, which the sign-off
+  routing and drc checks do not find.
+- The netlist has 57,957 cells at synthesis, 52% above the planned 38,000
+  (runs/synthesis.rst), and 72,370 placed cells with the buffers, diodes
+  and taps of the flow, under the ceiling of 76,000.
+- Release 1.0 is not marked yet: it needs `make signoff` from a clean
+  checkout of the release commit itself.
 
 The sign-off command is the installed `signoff`; no item is open on its
 account, and signoff/pending has no row starting with 'tool:'.
