@@ -18,8 +18,8 @@ and the run that gave it. Runs are listed in runs/README.rst. The sign-off
 figures are those of run R9, made by `make signoff RUN=R9
 SIGNOFF_FLAGS=--record` in a clean checkout of commit a240e0a, from synthesis
 to GDS and a full `signoff run` in both modes at every corner
-(runs/route_r9.rst). Later commits change records, documents, the landing
-checks and the hand-off SDC step only.
+(runs/route_r9.rst). Later commits change records, documents, the RC
+analysis scripts, the landing checks and the hand-off SDC step only.
 
 | target | specification | measured | source |
 |---|---|---|---|
