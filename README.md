@@ -118,5 +118,8 @@ It runs the function checks (lock, design, bench, coverage, mutants), the
 flow through placement with its own constraint, macro and supply checks, the
 placed-timing bound, `signoff run --early` on the placed database, the
 Icarus four-state check, the floorplan check and the scan shift simulation
-on the placed database. `make` rebuilds every result from committed files
+on the placed database. The function checks and the four-state check run
+beside the placement, and the scan shift beside the early sign-off. On
+commit 3d38014 it passed 8 of 8 steps in 23 min 43 s with an empty HOME, of
+which the placement took 21 min 55 s. `make` rebuilds every result from committed files
 (`make finish` to GDS, `make views`, `make signoff`).
