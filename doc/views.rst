@@ -200,7 +200,7 @@ port budget is a plain number with the register clock pin that it counts from
 (``-reference_pin``). Table 5 gives those pins, which are the same in both
 modes.
 
-.. table:: Table 5. Reference pins of the port budgets
+.. table:: Table 5. Reference pins of the port budgets, run R8
 
    ========  =====================================  =============================
    Clock     Reference pin                          Ports
@@ -281,6 +281,14 @@ took 117 s.
 The total negative slack was 0 for setup and hold, and check_setup reported
 nothing, in both modes. Standalone OpenSTA, reading R8's cpmd.v with the same
 SPEF and each written file, printed the same worst slack for every path group.
+
+The step was run again on the final database of run R9, the signed-off run,
+with cpmd_typical.spef from R9's own views (``scripts/views.sh -s sdc`` of
+commit 7bb1bb4). It passed, with the summaries equal over 58,037 lines in
+mode func and 58,015 in mode shift. There the ``core_clk`` budgets count
+from ``u_bwd_out/beta[25][2]$_DFFE_PP_/CLK`` and the ``axil_clk`` budgets
+from ``u_regs.h_first$_SDFFE_PN0P_/CLK``. R9's full set of views was written
+by the SDC step of its own commit, which copied the mode files.
 
 The check was shown to fail on two altered copies of the written functional
 file, each read by ``scripts/views_sdc.tcl`` with the step's settings. With ``source /opt/signoff/sdc.tcl`` as its first line, the copy failed

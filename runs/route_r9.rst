@@ -88,8 +88,9 @@ Setup passes by 1.7 ps at ss in mode func. The ECO's last round reached
 after the ECO counts 15 markers, which neither the sign-off routing check
 nor the drc deck finds, and they were not looked at one by one. The RC
 correlation targets stay missed (rc_fit.rst, section 7). The views were
-written by the SDC step of commit a240e0a, which copied the mode SDCs; the
-stand-alone SDCs of the later step were not made for R9.
+written by the SDC step of commit a240e0a, which copied the mode SDCs. The
+stand-alone SDCs of the later step were written and checked for R9 alone
+(cpmd Hand-off Views, Constraints), not as part of this run.
 
 The layout pictures ``runs/layout.png`` and ``runs/layout_small.png`` are
 drawn by ``scripts/layout_image.py`` from R9's ``6_final.def``.
