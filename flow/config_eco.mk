@@ -26,3 +26,6 @@ export CPMD_ECO_CLOCK_SPREAD   = 0.70
 export CPMD_ECO_DIODE_CELL     = sky130_fd_sc_hd__diode_2
 export CPMD_ECO_ANTENNA_BUFFER = sky130_fd_sc_hd__buf_8
 export CPMD_ECO_ANTENNA_ROUNDS = 3
+
+# Rounds of repair on extracted parasitics after the antenna rounds
+export CPMD_ECO_EXTRACTED_ROUNDS = 2

@@ -773,17 +773,24 @@ while {$antennas > 0 && $round < $::env(CPMD_ECO_ANTENNA_ROUNDS)} {
 
 # The repairs above were judged on estimates. The routed block is extracted
 # again, and what is still slow or short of its setup margin is repaired on
-# the extracted parasitics, then routed once more. Estimating every net
-# first clears the resizer's stale nets, and the SPEF read after it
-# replaces the estimates.
-orfs_write_db $eco_dir/5_2_round.odb
-set spefs [eco_extract $eco_dir/5_2_round.odb round]
-estimate_parasitics -placement
-eco_read_parasitics $spefs
-set checked [eco_figures round]
-if {[dict get $checked slew_slow] > 0 || [dict get $checked clock_over] > 0 ||
-    [dict get $checked setup_slow] < $::env(CPMD_ECO_SETUP_MARGIN) ||
-    [dict get $checked hold_slow] < 0 || [dict get $checked hold_fast] < 0} {
+# the extracted parasitics, then routed once more. Each route moves the
+# slack again by some 0.05 ns, so this is repeated for up to
+# CPMD_ECO_EXTRACTED_ROUNDS rounds, and ends early once a round's extraction
+# needs nothing. Estimating every net first clears the resizer's stale nets,
+# and the SPEF read after it replaces the estimates.
+set extracted 0
+while {$extracted < $::env(CPMD_ECO_EXTRACTED_ROUNDS)} {
+  incr extracted
+  orfs_write_db $eco_dir/5_2_round.odb
+  set spefs [eco_extract $eco_dir/5_2_round.odb round_$extracted]
+  estimate_parasitics -placement
+  eco_read_parasitics $spefs
+  set checked [eco_figures round_$extracted]
+  if {[dict get $checked slew_slow] == 0 && [dict get $checked clock_over] == 0 &&
+      [dict get $checked setup_slow] >= $::env(CPMD_ECO_SETUP_MARGIN) &&
+      [dict get $checked hold_slow] >= 0 && [dict get $checked hold_fast] >= 0} {
+    break
+  }
   set cells_before       [eco_cells $block]
   set connections_before [eco_connections $block]
   log_cmd global_route -start_incremental
@@ -803,7 +810,7 @@ if {[dict get $checked slew_slow] > 0 || [dict get $checked clock_over] > 0 ||
   set antennas [check_antennas -report_file $eco_dir/round_${round}_antenna.rpt]
   if {$antennas > 0} {
     set counts [eco_antenna_round $block $eco_dir/round_${round}_antenna.rpt $route_args]
-    utl::info FLW 989 "ECO last round: [dict get $counts diodes] antenna diodes and [dict get $counts buffers] antenna buffers inserted."
+    utl::info FLW 989 "ECO extracted round $extracted: [dict get $counts diodes] antenna diodes and [dict get $counts buffers] antenna buffers inserted."
     incr round
   }
 }
