@@ -50,6 +50,7 @@ typical-only SRAM views. Cells are standard cells without the macros.
    R8    abc848a  GDS, full sign-off  +0.093     0.00        +0.146    n/a         0       854,826      72,171   route_r8.rst
    R9    a240e0a  ECO                 +0.002     n/a         +0.148    n/a         15      n/a          n/a      route_r9.rst
    R9    a240e0a  GDS, full sign-off  +0.0017    0.00        +0.148    n/a         0       857,146      72,370   route_r9.rst
+   R10   0bb093e  GDS, full sign-off  +0.0017    0.00        +0.148    n/a         0       857,146      72,370   route_r10.rst
    E1    3bfbd55  SRAM read at 3 ns   2.12       n/a         n/a       n/a         n/a     n/a          n/a      sram_read.rst
    E2    a5933dd  one-macro route     n/a        n/a         n/a       n/a         136/10  n/a          n/a      macro_edges.rst
    E3    bd4c8ed  one-macro route     n/a        n/a         n/a       n/a         0       n/a          n/a      macro_edges.rst
@@ -57,6 +58,7 @@ typical-only SRAM views. Cells are standard cells without the macros.
    X1    8c6eb57  ECO on R6 route     +0.134     n/a         +0.129    n/a         206     n/a          n/a      eco.rst
    X2    a240e0a  ECO on R8 route     +0.002     n/a         +0.148    n/a         15      n/a          n/a      eco.rst
    X2    a240e0a  GDS, full sign-off  +0.002     0.00        +0.148    n/a         0       857,146      72,370   eco.rst
+   X3    e219a12  ECO on R9 route     +0.028     n/a         +0.150    n/a         18      n/a          n/a      eco.rst
    ====  =======  ==================  =========  ==========  ========  ==========  ======  ===========  =======  =========================
 
 Runs P1 to P3 and E1 were made from variant configurations that override
@@ -73,7 +75,11 @@ own extraction (hold at ff, markers of the router's report). X2 is the
 ECO of commit a240e0a run on a copy of R8's routed database, then taken to
 GDS and a full sign-off, which passed every check but record. R9 is a clean
 checkout of the same commit, whose databases up to the detailed route equal
-R8's, and it is the signed-off run. The R5 rows after global route are of the
+R8's, and it was the first signed-off run. R10 is a clean checkout of
+0bb093e, whose databases all equal R9's. X3 is the ECO of commit e219a12
+(two rounds on extracted parasitics) on a copy of R9's routed database, at
+6 threads; its router markers are the same three counted in each of six
+incremental routes. The R5 rows after global route are of the
 database reloaded afresh; its detailed route ran with the antenna repair
 after it left out on the command line. The sign-off DRC column gives the
 router markers that the routing check counts, and the cells of those rows are the placed cells.

@@ -49,10 +49,12 @@ The steps are listed in Table 1.
          arguments
    7     up to two more antenna rounds (steps 4 and 6 without timing repair)
    8     extraction again, and where slew, clock-pin slew, setup (0.05 ns
-         margin) or hold still miss, one round on the extracted parasitics:
+         margin) or hold still miss, a round on the extracted parasitics:
          every net estimated and the SPEF read over it, nets over 0.65 ns
          split, ``repair_timing -setup`` and ``-hold``, step 6, and one
-         antenna round if needed
+         antenna round if needed; repeated up to
+         ``CPMD_ECO_EXTRACTED_ROUNDS`` times (2 from commit e219a12, 1
+         before), ending early once an extraction needs nothing
    9     extraction and figures again, ``5_2_route.odb`` written
    ====  ===========================================================================
 
@@ -243,3 +245,54 @@ The setup margin of 2 ps is thin, and the router's own report still counts
 
 Run R9, a clean checkout of a240e0a, routed to the same database as R8 and
 repeated X2's ECO figure for figure (route_r9.rst).
+
+8. Run X3: a second extracted round on R9's routed database
+-----------------------------------------------------------
+
+In X2 and R9 the last round on extracted parasitics reached +0.052 ns on
+its own parasitics, and the route after it gave back 0.05 ns, which left
+setup at +0.002 ns. Since the route moves the slack by about as much as
+the round gains, the round is repeated on a new extraction (commit
+e219a12, ``CPMD_ECO_EXTRACTED_ROUNDS = 2``). Run X3 is ``make eco-rerun
+NUM_CORES=6`` on a copy of R9's checkout and ``5_2_drt.odb`` with that
+change, at 6 threads, since R10 ran beside it at 8. Table 5 gives its
+figures from the stage report and the figure lines of the log.
+
+.. table:: Table 5. ECO stage in run X3 on R9's routed database
+
+   =====================================  ========  ========  ========  ========
+   figure                                 before    round 1   round 2   after
+   =====================================  ========  ========  ========  ========
+   setup WNS at ss (ns)                   +0.089    -0.015    +0.002    +0.028
+   hold WNS at ff (ns)                    +0.037    +0.084    +0.148    +0.150
+   slew violators at ss (0.75 ns)         14        0         0         0
+   worst clock-pin slew at ss (ns)        0.277     0.189     0.189     0.189
+   clock pins over 0.20 ns at ss          22        0         0         0
+   ``core_clk`` spread at ss (ns)         0.864     0.690     0.695     0.695
+   nets over the antenna ratio            40        0         0         0
+   router markers                         3         n/a       n/a       18
+   =====================================  ========  ========  ========  ========
+
+Round 1 and round 2 are the extractions before the first and the second
+round on extracted parasitics; they equal X2's round and after columns, so
+the thread count did not change the stage up to there. The second round
+found one endpoint under the 0.05 ns margin and two under the hold margin.
+It inserted one buffer, swapped the pins of one cell and added two hold
+buffers, and its route and one antenna round (3 diodes, in the first round)
+gave +0.028 ns. The stage took 69 minutes (4,171 s) at 6 threads with six
+incremental routes and a peak of 8.2 GB.
+
+The router markers of the stage report are one and the same three markers
+counted once for each incremental route: a met3 spacing marker between
+the clock pin net of a 1 KB SRAM (``clk0`` of ``u_bm_ram1`` and
+``u_mf_ram1``, ``clk1`` of ``u_bm_ram2``, each driven by its own clock
+buffer) and the macro's own shapes, at
+``u_bm_ram1`` (1186.75, 965.11), ``u_bm_ram2`` (1273.05, 40.31) and
+``u_mf_ram1`` (309.73, 965.11). The detailed route of R8 and R9 left the
+same three (``5_route_drc.rpt``). Sign-off's drc deck, which reads the
+SRAMs' full layout in the GDS, and its routing check found none in R8 and
+R9. The cause in the macro's abstract was not looked into.
+
+X3 was not taken to GDS or sign-off. Its flow is that of run R11, a clean
+checkout of commit e219a12 (route_r11.rst).
+
