@@ -23,17 +23,22 @@ and adds its rows here.
 
 Table 1 lists each finding with its failing case, its severity, the fix or
 the reason for none, and the test or run that covers it. Testbench runs are
-given by name.
+given by name. Run R11 is the release run of release 1.0 (``make signoff``
+from a clean checkout of commit e219a12, runs/route_r11.rst), whose sign-off
+ran every check of the block in both modes at every corner. The state column
+says whether the finding is closed by its covering test or run, or what is
+left open.
 
 .. list-table:: Table 1. Findings
    :header-rows: 1
-   :widths: 6 38 8 30 18
+   :widths: 6 34 8 26 18 8
 
    * - ID
      - Failing case
      - Severity
      - Fix or reason for none
      - Covering test or run
+     - State
    * - DR-1
      - With one register per state, a state is rewritten before its
        successors in the same slot have read it. In σ\ :sub:`f`, state 14 is
@@ -47,7 +52,8 @@ given by name.
        parity (Specification 4.3), at a cost of about 1,800 flops.
      - workload, LLRs bit-exact against the reference model. RTL assertion
        that no per-state value is read in the slot that writes it. Both
-       passed in all nine testbench runs (commit 33d7e70).
+       passed in all nine testbench runs (commit 33d7e70). The bench check of the sign-off of run R11 passed (13 of 13).
+     - closed
    * - DR-2
      - Branch metric rows and alpha words race at window boundaries. Rows 1
        and 3 each hold a metric of forward cycle 0 and one of cycle 15, so
@@ -61,7 +67,8 @@ given by name.
        metrics entering symbol *q* (Specification 6.2, 6.3).
      - RTL assertions on port addresses and write before read, in every
        run. workload and short_windows, bit-exact on the first and last
-       symbol of each window. Passed in all nine testbench runs (commit 33d7e70).
+       symbol of each window. Passed in all nine testbench runs (commit 33d7e70). The bench check of run R11 passed.
+     - closed
    * - DR-3
      - A burst end stopped the input for 32 to 48 slots. At 8 lanes the
        block's rate equals the source's 5 Msym/s, so the lost slots are
@@ -72,7 +79,8 @@ given by name.
        recursion crosses a burst boundary, and flush slots run only while no
        input waits (Specification 5.3).
      - workload over back-to-back bursts of 1, 15, 16, 17, other odd and
-       long lengths, measuring the cycles per symbol. Passed: 16.0 cycles a symbol in workload (commit 33d7e70).
+       long lengths, measuring the cycles per symbol. Passed: 16.0 cycles a symbol in workload (commit 33d7e70). Run R11's bench workload: 16.0 cycles a symbol.
+     - closed
    * - DR-4
      - The locked ceiling of 76,000 cells, with the size ratio of 1.5,
        admits a synthesis of 114,000 cells, three times the required size of
@@ -84,7 +92,8 @@ given by name.
        reported against 38,000 in each run. The block's configuration may
        tighten the ratio.
      - Flow check: cell count of the first synthesis and of every run,
-       recorded in the run table. Recorded in the synthesis and placement run records.
+       recorded in the run table. Recorded in the synthesis and placement run records. Run R11: 57,957 cells at synthesis and 72,373 placed.
+     - closed as accepted; the count stays 52% above 38,000 (README, Open)
    * - DR-5
      - Training's first branch metric row of a window was read in the cycle
        that the forward unit wrote it. A row prefetched for a slot was lost
@@ -95,7 +104,8 @@ given by name.
        between slots while the RAMs repeat their last access
        (Specification 6.4).
      - gaps and backpressure, with input gaps and output back-pressure at
-       each cycle offset of a slot and a window, bit-exact. Passed in gaps and backpressure (commit 33d7e70).
+       each cycle offset of a slot and a window, bit-exact. Passed in gaps and backpressure (commit 33d7e70). The bench check of run R11 passed.
+     - closed
    * - DR-6
      - An asynchronous axil reset cleared GAIN at no fixed phase to
        core_clk while the scaler used it in every cycle. One sample could be
@@ -108,7 +118,8 @@ given by name.
        (Specification 7.2).
      - axil_reset in mid-burst and core_reset in mid-transfer, each with an
        access in the first cycle after the reset. reset_min at the minimum
-       length. Passed in core_reset, axil_reset and reset_min (commit 33d7e70).
+       length. Passed in core_reset, axil_reset and reset_min (commit 33d7e70). The bench and crossings checks of run R11 passed.
+     - closed
    * - DR-7
      - Counting the channels as placeable, the logic band would start at
        58% with columns A and B loaded to 75 to 90%, and about 820 macro
@@ -119,7 +130,8 @@ given by name.
        the BM RAMs use port 0 alone (170 fewer nets), and the channels are
        sized from their nets (Specification 8).
      - Flow check: density map and channel overflow after the first
-       placement and global route. Density map and per-channel overflow of the first global route are in the run records. Global route of runs R1, R3 and R6 ended with no overflow. Detailed routing left 990 markers at the SRAM pin rows in run R1 and 783 in run R4 with the macros on the met3 tracks; with the macros also moved in x to the via3 window (run E2), run R6 left 152, 80 of them on the MF RAMs' east edges. With met4 obstructions along every side pin edge and a track line inside the far edge of the 1 KB macros (run E3), the one-macro cases route clean and run R8's detailed route left 3 markers, 9 after its ECO. Sign-off of run R9 found the routing and drc checks clean.
+       placement and global route. Density map and per-channel overflow of the first global route are in the run records. Global route of runs R1, R3 and R6 ended with no overflow. Detailed routing left 990 markers at the SRAM pin rows in run R1 and 783 in run R4 with the macros on the met3 tracks; with the macros also moved in x to the via3 window (run E2), run R6 left 152, 80 of them on the MF RAMs' east edges. With met4 obstructions along every side pin edge and a track line inside the far edge of the 1 KB macros (run E3), the one-macro cases route clean and run R8's detailed route left 3 markers, 9 after its ECO. Sign-off of run R9 found the routing and drc checks clean. Run R11: global route without overflow, routing and drc checks clean.
+     - closed
    * - DR-8
      - Turned 90 degrees, a macro's met4 supply rails run parallel to the
        met5 straps, so a uniform grid never reaches them and the supply of
@@ -128,7 +140,8 @@ given by name.
      - A macro grid lays a met5 pair over each rail end of each turned
        macro and joins it to the core grid (Specification 8.4).
      - Flow check: unconnected-supply check in CI. Sign-off of macros, grid
-       and static IR drop. The flow's own supply check and check_power_grid pass on the placed block. Sign-off checks macros, grid and ir passed on runs R1, R5 and R6 (IR drop 0.63% in R6).
+       and static IR drop. The flow's own supply check and check_power_grid pass on the placed block. Sign-off checks macros, grid and ir passed on runs R1, R5 and R6 (IR drop 0.63% in R6). Run R11: grid, macros and ir passed (IR drop 0.64%).
+     - closed
    * - DR-9
      - The SRAM read budget rested on the typical-only Liberty view, about
        0.5 ns of access, while the macro's simulation model reads 3 ns after
@@ -139,7 +152,8 @@ given by name.
        setup, with the capture register beside the macro pins. Macro slacks
        are reported as estimates (Specification 6.5).
      - Timing run at the slow corner with the read arcs at 3 ns. Gate-level
-       simulation with the macro's model. Slow-corner estimate run in the run records. Sign-off gatesim, with the macro model reading 3 ns after the falling edge, passed on the synthesized and final netlists of runs R1 and R6 (18 of 18 runs each).
+       simulation with the macro's model. Slow-corner estimate run in the run records. Sign-off gatesim, with the macro model reading 3 ns after the falling edge, passed on the synthesized and final netlists of runs R1 and R6 (18 of 18 runs each). Run R11: gatesim passed (18 of 18).
+     - closed; SRAM arcs stay estimates from a typical-only view
    * - DR-10
      - A short last window leaves no time for the backward recursions.
        Back-to-back bursts of 17 symbols give windows of 16, 1, 16, 1 and so
@@ -150,7 +164,8 @@ given by name.
      - A 64-symbol ring, with training 16 slots and the output recursion 48
        slots after each window's first symbol. Training results are held in
        two hold banks until they are used (Specification 5.1, 5.2).
-     - short_windows. Passed in short_windows (commit 33d7e70).
+     - short_windows. Passed in short_windows (commit 33d7e70). The bench check of run R11 passed.
+     - closed
    * - DR-11
      - No unit removed the data-independent phase tilt. Each symbol adds
        2π\ *hU* - 3π\ *h* to the phase and the 4-bit state tracks only the
@@ -161,14 +176,16 @@ given by name.
        3π\ *h* in a shared 5-bit phase of π/16 steps (Specification 2.2).
        The testbench is driven from a standard carrier-centred modulator.
      - Every testbench run, with samples from the reference model's
-       modulator. Passed in all nine runs (commit 33d7e70).
+       modulator. Passed in all nine runs (commit 33d7e70). The bench check of run R11 passed.
+     - closed
    * - DR-12
      - The index of a burst's first symbol was not defined, so the detector
        and the source could alternate out of step for a whole burst.
      - medium
      - CTRL.H_FIRST and CTRL.H_CONT set it, and the first burst after a core
        reset uses H_FIRST (Specification 2.4).
-     - index. Passed in index (commit 33d7e70).
+     - index. Passed in index (commit 33d7e70). The bench check of run R11 passed.
+     - closed
    * - DR-13
      - After a core reset alone, the datapath ran with cleared settings
        until the next register write, although the register file still held
@@ -177,7 +194,8 @@ given by name.
      - Settings are loaded from the register file at each burst's first
        symbol, so the first burst after any reset uses the register file
        (Specification 7.2).
-     - core_reset. Passed in core_reset (commit 33d7e70).
+     - core_reset. Passed in core_reset (commit 33d7e70). The bench check of run R11 passed.
+     - closed
    * - DR-14
      - Paths between core_clk and axil_clk were signed off with no skew
        allowed between the two clock pins, so any skew at integration would
@@ -186,7 +204,8 @@ given by name.
      - The clock pins must be within 0.25 ns of each other, and the SDC adds
        this to the setup and hold uncertainty between the clocks in both
        directions (Specification 7.1).
-     - SDC and timing sign-off. In both mode SDCs. The early sign-off passes; timing sign-off of run R6: sdc and constrained pass, and setup (+0.137 ns at ss) and hold (+0.083 ns at ff) are met in both modes at every corner. Inside the block, scripts/measure.sh holds the axil_clk tree within 0.25 ns of the core_clk mean at every corner and mode: run R6 missed it (-0.454 ns at ss); the clock structure of run R8 balances axil_clk to the mean of every core_clk sink (+0.06 ns at ss at the clock-tree stage, estimate). Run R9 is signed off: setup +0.0017 ns at ss and hold +0.148 ns at ff in both modes at every corner, and axil_clk within -0.190 ns of the core_clk mean at ss (scripts/measure.sh, extracted).
+     - SDC and timing sign-off. In both mode SDCs. The early sign-off passes; timing sign-off of run R6: sdc and constrained pass, and setup (+0.137 ns at ss) and hold (+0.083 ns at ff) are met in both modes at every corner. Inside the block, scripts/measure.sh holds the axil_clk tree within 0.25 ns of the core_clk mean at every corner and mode: run R6 missed it (-0.454 ns at ss); the clock structure of run R8 balances axil_clk to the mean of every core_clk sink (+0.06 ns at ss at the clock-tree stage, estimate). Run R9 is signed off: setup +0.0017 ns at ss and hold +0.148 ns at ff in both modes at every corner, and axil_clk within -0.190 ns of the core_clk mean at ss (scripts/measure.sh, extracted). Run R11, the release run: setup +0.0276 ns at ss and hold +0.150 ns at ff in both modes at every corner, and axil_clk -0.190 ns against the core_clk mean at ss (runs/route_r11.rst).
+     - closed
    * - DR-15
      - The rule that sets LANES to come nearest 38,000 cells picks 7,
        because one lane less brings the planned 39,000 nearer. The paired
@@ -195,7 +214,8 @@ given by name.
      - medium
      - LANES is built at 8 only and asserted in the RTL. The planned 39,000
        cells are accepted as about 38,000 (Specification 1.2).
-     - Synthesis records, and the CAPS register read in registers. Synthesis record, and CAPS read back in registers (commit 33d7e70).
+     - Synthesis records, and the CAPS register read in registers. Synthesis record, and CAPS read back in registers (commit 33d7e70). Run R11: bench_lanes = 8 in the sign-off record.
+     - closed
 
 Checked without a fault
 =======================

@@ -20,13 +20,11 @@ SRAM macros inside. The die is 2,269.64 x 1,621.12 um, and the core of
 the north and west edges and its supply pins on met5 at the east and west
 edges. Its views are described in the cpmd Hand-off Views.
 
-The block is signed off in run R9 (commit a240e0a, ``runs/route_r9.rst``),
-and the clock figures of Table 2 are that run's. The other figures are
-those of run R8 (commit abc848a, ``runs/route_r8.rst``) unless a figure
-names another source. R9 has R8's databases up to the detailed route, so
-the pins, grid and scan chains are the same, and its power and drop differ
-by less than 0.2 mW. Sign-off figures come from each run's
-``build/signoff/cpmd/report.json``.
+The figures are those of run R11, the release run of release 1.0 (commit
+e219a12, ``runs/route_r11.rst``), unless a figure names another source.
+Sign-off figures come from the run's ``build/signoff/cpmd/report.json``.
+R11 has the databases of runs R8 to R10 up to the detailed route, so its
+pins, grid and scan chains are theirs.
 
 Clocks
 ======
@@ -61,7 +59,7 @@ to within 1 fs). The port-register skew is the widest difference between a
 port register's clock and that mean, from the ``port_skew`` items of the
 sign-off ``clocks`` check.
 
-.. table:: Table 2. Clock arrival by corner, run R9 sign-off
+.. table:: Table 2. Clock arrival by corner, run R11 sign-off
 
    ==============  ===============  ===============  ===============  ==================
    Corner          core_clk mean    axil_clk mean    axil minus core  core_clk port
@@ -74,7 +72,7 @@ sign-off ``clocks`` check.
 
 ``scripts/measure.sh`` reports the same means with the SDC's 5% late derate,
 1.05 times the figures of Table 2 (4.728 ns for ``core_clk`` at ss, as in
-``runs/route_r9.rst``). On R9's sign-off parasitics it puts the
+``runs/route_r11.rst``). On R11's sign-off parasitics it puts the
 ``core_clk`` sinks within 0.695 ns of each other at ss, 0.378 ns at tt and
 0.228 ns at ff (``build/measure/clocks_*_func.tsv``). The
 port budgets of the cpmd Interface (section 3) count from the mean arrival,
@@ -146,17 +144,17 @@ that limit. No chip-level drop budget is stated in the project's documents,
 so the top must add the drop of its own grid up to the block's pins and
 judge the sum against the chip's budget.
 
-.. table:: Table 5. Power and drop, run R8 sign-off
+.. table:: Table 5. Power and drop, run R11 sign-off
 
    ===========================  ===================  ========================================
    Figure                       Value                Source in report.json
    ===========================  ===================  ========================================
-   total power                  193.4 mW             power_mw, workload test, mode func, tt
+   total power                  193.6 mW             power_mw, workload test, mode func, tt
    SRAM macros                  65.6 mW              macro_power_mw
-   clock network                38.0 mW              clock_power_mw
+   clock network                38.1 mW              clock_power_mw
    leakage                      0.085 mW             leakage_power_mw
    drop on VGND                 0.637%, 11.5 mV      check ir, drop/VGND
-   drop on VPWR                 0.625%, 11.3 mV      check ir, drop/VPWR
+   drop on VPWR                 0.626%, 11.3 mV      check ir, drop/VPWR
    ===========================  ===================  ========================================
 
 The SRAMs' power is what their Liberty states plus the 5 mW each of the
@@ -171,12 +169,12 @@ and ``MAX_ROUTING_LAYER`` of ``flow/config.mk``, and the top layer of
 ``signoff/cpmd.limits.toml``), clock nets on met3 and met4, and the grid
 uses met4 and met5. The abstract therefore obstructs li1 and met1 to met4
 over the outline and leaves met5 without an obstruction (cpmd Hand-off
-Views, section 3). In R8's ``cpmd.lef`` the obstructions begin 1.515 um
+Views, section 3). In R11's ``cpmd.lef`` the obstructions begin 1.515 um
 above the south edge.
 
 Only met5 is left to the top. Its straps run east and west, with a free gap
 of 12.0 um between core straps that falls to 1.8 um over the SRAM ends,
-where the macro grid adds straps of its own (R8's ``cpmd.lef``). A top wire
+where the macro grid adds straps of its own (R11's ``cpmd.lef``). A top wire
 can thus cross the block on met5 from west to east only, and no layer lets
 it cross from north to south.
 
@@ -192,11 +190,11 @@ Scan
 Every flop is on one of 8 scan chains, stitched by placement
 (``flow/scan_stitch.tcl``). In mode shift ``scan_en`` and ``test_mode`` are
 1 and both clocks run at 40 ns, and ``test_mode`` deselects every SRAM. In
-mode func both are held at 0. Table 6 gives the chains of R8, as
+mode func both are held at 0. Table 6 gives the chains of R11, as
 ``scripts/scan_shift.sh`` traced them from the final database
 (``build/scan_shift/chains.json``).
 
-.. table:: Table 6. Scan chains, run R8
+.. table:: Table 6. Scan chains, run R11
 
    ==============  =========================  ===========  ======  =======  ==================
    Chains          Ports                      Flops each   Total   Lockups  Clocks
@@ -208,7 +206,7 @@ mode func both are held at 0. Table 6 gives the chains of R8, as
 
 The chains hold 11,005 flops, and a full load takes 1,376 shift cycles.
 Chain 7 passes from ``core_clk`` to ``axil_clk`` through one lockup latch
-(``sky130_fd_sc_hd__dlxtn_1``). R8's shift simulation found no mismatch on
+(``sky130_fd_sc_hd__dlxtn_1``). R11's shift simulation found no mismatch on
 any chain (``build/scan_shift/shift.log``, 1,632 cycles). The scan ports have
 16 ns of the 40 ns period outside the block in mode shift
 (``constraints/cpmd_shift.sdc``) and 6.25 ns in mode func.
@@ -243,15 +241,15 @@ Views and Corners
 The GDS, abstract LEF, netlists, both mode SDCs and a Liberty model and SPEF
 for each of ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 are written by
 ``scripts/views.sh`` (``make views``). Their contents, corners and limits
-are given in the cpmd Hand-off Views. R8's views come from the same
+are given in the cpmd Hand-off Views. R11's views come from the same
 ``6_final.odb`` as the pin map, whose SHA-256 ``cpmd.manifest`` records.
 
 Open Items
 ==========
 
-R9's sign-off verdict is SIGNOFF PASS with 28 checks passed, recorded in
-``runs/signoff.csv``. Setup passes by 1.7 ps at ss_100C_1v60, so the block
-leaves no setup margin inside its own paths to the top. The RC correlation
+R11's sign-off verdict is SIGNOFF PASS with 28 checks passed, recorded in
+``runs/signoff.csv``. Setup passes by 27.6 ps at ss_100C_1v60 in mode func,
+so the block leaves little setup margin inside its own paths to the top. The RC correlation
 targets of the flow are missed (``runs/rc_fit.rst``), which affects the
 estimates before routing and not the signed-off figures. A later run can
 move the clock arrivals of Table 2, so the top must take its clock figures
@@ -260,9 +258,10 @@ from the views of the run that it integrates.
 Pin Map Tables
 ==============
 
-Table 8 lists every signal pin of R8 and Table 9 the supply pins. Both are
-generated by ``scripts/pin_table.tcl`` from R8's ``6_final.odb`` (SHA-256
-96ed673f...) with this command:
+Table 8 lists every signal pin of R11 and Table 9 the supply pins. Both are
+generated by ``scripts/pin_table.tcl`` from R11's ``6_final.odb`` (SHA-256
+f5b97811...) with this command, which gives the same tables on the final
+databases of R8 to R11:
 
 .. code-block:: sh
 

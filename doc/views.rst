@@ -303,6 +303,35 @@ The endpoint counts and the worst slack of every path group were unchanged in
 that case, because the port's path is not the worst of core_clk. The port
 and endpoint slacks are in the summary for this reason.
 
+Views of Release 1.0
+====================
+
+The views of release 1.0 are those that ``make signoff`` wrote in run R11,
+the release run, in a clean checkout of commit e219a12
+(``runs/route_r11.rst``), from its ``6_final.odb`` (SHA-256
+``f5b97811d987...``, in ``cpmd.manifest``). Every step passed. The written
+SDCs timed as the originals over 58,038 summary lines in mode func and
+58,016 in mode shift, as the step counts them, with the ``core_clk`` budgets
+counted from ``u_bwd_out/beta[25][2]$_DFFE_PP_/CLK`` and the ``axil_clk``
+budgets from ``u_regs.h_first$_SDFFE_PN0P_/CLK``. Table 9 gives each step's
+time from ``logs/times.txt``, beside the release-bar sign-off run.
+
+.. table:: Table 9. View steps of run R11
+
+   ========  ============  ========  ============  ========  ============
+   Step      Seconds       Step      Seconds       Step      Seconds
+   ========  ============  ========  ============  ========  ============
+   gds       8             spef      39, 43, 48    sdc       115
+   lef       11            lib       37, 35, 36    manifest  1
+   netlist   7
+   ========  ============  ========  ============  ========  ============
+
+The SPEF and Liberty times are for the slow, typical and fast corners. The
+views themselves are build results and are not committed; ``make views`` on
+a checkout of e219a12 after ``make finish`` writes them again, and the flow
+repeats its databases exactly (R10 repeated R9, and R11 repeated the ECO database of run X3).
+The reference-pin offsets of Table 6 were measured on R8 only.
+
 Checks
 ======
 

@@ -24,7 +24,7 @@ with R9's figures throughout: setup +0.001746 ns at ss, hold +0.148 ns at
 ff, power 193.59 mW, clock means and spreads of ``scripts/measure.sh`` equal
 to the last digit (``core_clk`` spread 0.695 ns at ss, ``axil_clk`` -0.190
 ns). The views step passed, and the written SDCs timed as the originals over
-58,037 summary lines in mode func and 58,015 in mode shift. Utilization,
+58,038 summary lines in mode func and 58,016 in mode shift (as the step counts them). Utilization,
 clocks, throughput, the margin table (no endpoint failing after
 extraction), the scan shift of all 8 chains and the four-state run passed.
 ``runs/signoff_r10_excerpts.txt`` holds the lines of the run.
