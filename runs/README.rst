@@ -51,6 +51,8 @@ typical-only SRAM views. Cells are standard cells without the macros.
    R9    a240e0a  ECO                 +0.002     n/a         +0.148    n/a         15      n/a          n/a      route_r9.rst
    R9    a240e0a  GDS, full sign-off  +0.0017    0.00        +0.148    n/a         0       857,146      72,370   route_r9.rst
    R10   0bb093e  GDS, full sign-off  +0.0017    0.00        +0.148    n/a         0       857,146      72,370   route_r10.rst
+   R11   e219a12  ECO                 +0.028     n/a         +0.150    n/a         18      n/a          n/a      route_r11.rst
+   R11   e219a12  GDS, full sign-off  +0.0276    0.00        +0.150    n/a         0       857,171      72,373   route_r11.rst
    E1    3bfbd55  SRAM read at 3 ns   2.12       n/a         n/a       n/a         n/a     n/a          n/a      sram_read.rst
    E2    a5933dd  one-macro route     n/a        n/a         n/a       n/a         136/10  n/a          n/a      macro_edges.rst
    E3    bd4c8ed  one-macro route     n/a        n/a         n/a       n/a         0       n/a          n/a      macro_edges.rst

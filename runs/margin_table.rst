@@ -22,13 +22,15 @@ inputs.
    stage         list                  margin     database
    ============  ====================  =========  ==============================
    placement     3_3_place_margin.rpt  0.6 ns     3_3_place_gp.odb
-   clock tree    4_1_cts_margin.rpt    0.3 ns     4_1_cts.odb
+   clock tree    4_1_cts_margin.rpt    0.8 ns     4_1_cts.odb
    global route  5_1_grt_margin.rpt    0.1 ns     5_1_grt.odb
    extraction    n/a                   0          6_final.odb, else 5_route.odb,
                                                   else 5_2_route.odb
    ============  ====================  =========  ==============================
 
-The margins are read from the flow configuration, and every listed slack must
+The margins are read from the flow configuration (``CPMD_PLACE_SETUP_MARGIN``,
+``CPMD_CTS_SETUP_MARGIN`` and ``CPMD_GRT_SETUP_MARGIN``; the clock-tree
+margin was 0.3 ns in run R1 and is 0.8 ns from run R8), and every listed slack must
 lie under its stage's margin. The slow-corner SPEF is taken from sign-off
 where it was extracted from the same database, and is otherwise extracted by
 ``scripts/views.sh`` with the same rules. The functional and shift SDCs are
@@ -154,7 +156,73 @@ with extraction (RC fit, run R1), is needed before the table can pass. The
 run with the macros on the met3 tracks (R3) stopped at global route and has
 no routed database.
 
-4. Run R6 after extraction
+4. Run R5 after extraction
+--------------------------
+
+Run R5 (commit e5e8e30) carried the margins of Table 1 with the clock-tree
+margin at 0.8 ns. Its build was kept, and the table was made for this
+record from its lists, its ``6_final.odb`` and the slow-corner SPEF of its
+sign-off run, with the script of commit e219a12::
+
+   scripts/margin_table.py -w R5/build/flow --spef R5/build/signoff/cpmd/parasitics/ss_100C_1v60.spef \
+     --run R5 --commit e5e8e30 --rst
+   modes            func 21 failing, worst -0.374 ns; shift 0 failing, worst 1.782 ns
+
+Table 5c compares the lists with the failures and Table 5d gives each
+failing endpoint's slack at every stage.
+
+.. table:: Table 5c. Stage lists against the failures after extraction, run R5
+
+   ============  ===========  ======  =======  ============  ==========
+   stage         margin (ns)  listed  failing  listed there  not listed
+   ============  ===========  ======  =======  ============  ==========
+   placement     0.60         197     21       1             20
+   clock tree    0.80         24      21       1             20
+   global route  0.10         0       21       0             21
+   ============  ===========  ======  =======  ============  ==========
+
+.. table:: Table 5d. Failing endpoints and their slack at each stage, run R5
+
+   ====================================  ==============  =====  ==============  ===============  =================
+   endpoint                              extracted (ns)  modes  placement (ns)  clock tree (ns)  global route (ns)
+   ====================================  ==============  =====  ==============  ===============  =================
+   ``u_bmu/metric2[2][7]$_SDFF_PN1_/D``  -0.374          func   above 0.60      above 0.80       above 0.10
+   ``u_bm_ram2/u_macro/din0[26]``        -0.233          func   above 0.60      above 0.80       above 0.10
+   ``u_bm_ram4/u_macro/din0[4]``         -0.212          func   above 0.60      above 0.80       above 0.10
+   ``u_input.head[22]$_DFFE_PP_/D``      -0.099          func   above 0.60      above 0.80       above 0.10
+   ``u_input.head[13]$_DFFE_PP_/D``      -0.091          func   above 0.60      above 0.80       above 0.10
+   ``u_bmu/ref_q6[10]$_DFF_P_/D``        -0.058          func   0.01            0.34             above 0.10
+   ``u_input.head[29]$_DFFE_PP_/D``      -0.049          func   above 0.60      above 0.80       above 0.10
+   ``u_input.head[24]$_DFFE_PP_/D``      -0.046          func   above 0.60      above 0.80       above 0.10
+   ``u_input.head[28]$_DFFE_PP_/D``      -0.043          func   above 0.60      above 0.80       above 0.10
+   ``u_input.head[31]$_DFFE_PP_/D``      -0.036          func   above 0.60      above 0.80       above 0.10
+   ``u_input.head[15]$_DFFE_PP_/D``      -0.035          func   above 0.60      above 0.80       above 0.10
+   ``u_input.head[32]$_DFFE_PP_/D``      -0.031          func   above 0.60      above 0.80       above 0.10
+   ``u_input.head[30]$_DFFE_PP_/D``      -0.023          func   above 0.60      above 0.80       above 0.10
+   ``u_input.head[25]$_DFFE_PP_/D``      -0.021          func   above 0.60      above 0.80       above 0.10
+   ``u_input.head[16]$_DFFE_PP_/D``      -0.015          func   above 0.60      above 0.80       above 0.10
+   ``u_input.head[27]$_DFFE_PP_/D``      -0.014          func   above 0.60      above 0.80       above 0.10
+   ``u_input.head[21]$_DFFE_PP_/D``      -0.014          func   above 0.60      above 0.80       above 0.10
+   ``u_input.head[20]$_DFFE_PP_/D``      -0.014          func   above 0.60      above 0.80       above 0.10
+   ``u_input.head[18]$_DFFE_PP_/D``      -0.009          func   above 0.60      above 0.80       above 0.10
+   ``u_input.head[26]$_DFFE_PP_/D``      -0.008          func   above 0.60      above 0.80       above 0.10
+   ``u_input.head[19]$_DFFE_PP_/D``      -0.005          func   above 0.60      above 0.80       above 0.10
+   ====================================  ==============  =====  ==============  ===============  =================
+
+The run fails the table::
+
+   margin table: FAIL, run R5: 20 not on the placement list (...); 20 not on the clock tree list (...); 21 not on the global route list (...)
+
+Twenty of the 21 failures were above every margin before routing. R5's
+detailed route left 778 markers at the SRAM pin rows, and its global route
+had been run again in full after the antenna repair stopped (route_r5.rst,
+section 2), so the failures came from the routing and not from paths that
+the estimates could see. The 17 ``u_input.head`` endpoints and the BMU
+``metric2`` register were not traced further. Only ``u_bmu/ref_q6[10]`` was
+under the placement and clock-tree margins, and it was above the global
+route's.
+
+5. Run R6 after extraction
 --------------------------
 
 Run R6 (commit a8adefb) carried the clock-tree margin of 0.8 ns. The
@@ -181,7 +249,7 @@ The first attempt stopped on the global-route list, which holds
 ``u_bmu/upper_q1[3][13]`` at ``0.00 (VIOLATED)``, a miss of less than half
 a unit printed as zero. The script now reads such a line as -0.005 ns.
 
-5. Run R8 after extraction
+6. Run R8 after extraction
 --------------------------
 
 Run R8 (commit abc848a) carries the same margins. Its lists were compared
@@ -209,7 +277,26 @@ endpoint failing after extraction (func worst +0.002 ns, shift +1.709 ns).
    global route  0.10         1       0
    ============  ===========  ======  =======
 
-6. Checks of the script
+7. Release run R11
+------------------
+
+Run R11, the release run of release 1.0 (commit e219a12), has R8's stage
+lists, since its stages up to the detailed route equal R8's. Its table,
+made by ``make signoff`` on the slow-corner SPEF of its sign-off, passed::
+
+   margin table: run R11, commit e219a12, work build/flow
+   modes            func 0 failing, worst 0.028 ns; shift 0 failing, worst 1.708 ns
+   margin table: PASS, run R11: each of the 0 endpoints failing after extraction was on every stage list
+
+In R11 no endpoint fails, and the stage lists hold 96, 11 and 1 endpoints
+(Table 5b). The requirement reaches further, to every endpoint that failed
+after extraction in any run. That holds for runs R6 and R8 to R11, where
+nothing fails, and not for R1 (7 failures, section 3) and R5 (21 failures,
+section 4), whose failures were above a stage margin before routing. Runs
+R4 and X1 to X3 were not put through the table. The miss stays in
+``signoff/pending`` under the key ``margin_table``.
+
+8. Checks of the script
 -----------------------
 
 The script was run on R1's lists with the global-route database standing in
@@ -239,7 +326,7 @@ bad inputs, each of which made the script exit with 1.
    no routed database                              FAIL, no routed database in build/flow/results/sky130hd/cpmd/base
    ==============================================  ===============================================================
 
-7. Not checked
+9. Not checked
 --------------
 
 Runs R6 and R8 were timed on the SPEF of their sign-off runs. The script's
