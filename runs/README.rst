@@ -50,9 +50,11 @@ typical-only SRAM views. Cells are standard cells without the macros.
    R8    abc848a  GDS, full sign-off  +0.093     0.00        +0.146    n/a         0       854,826      72,171   route_r8.rst
    R9    a240e0a  ECO                 +0.002     n/a         +0.148    n/a         15      n/a          n/a      route_r9.rst
    R9    a240e0a  GDS, full sign-off  +0.0017    0.00        +0.148    n/a         0       857,146      72,370   route_r9.rst
+   R9    a240e0a  release bars        +0.0017    0.00        +0.148    n/a         0       857,146      72,370   route_r11.rst
    R10   0bb093e  GDS, full sign-off  +0.0017    0.00        +0.148    n/a         0       857,146      72,370   route_r10.rst
    R11   e219a12  ECO                 +0.028     n/a         +0.150    n/a         18      n/a          n/a      route_r11.rst
    R11   e219a12  GDS, full sign-off  +0.0276    0.00        +0.150    n/a         0       857,171      72,373   route_r11.rst
+   R11   e219a12  release bars        +0.0276    0.00        +0.150    n/a         0       857,171      72,373   route_r11.rst
    E1    3bfbd55  SRAM read at 3 ns   2.12       n/a         n/a       n/a         n/a     n/a          n/a      sram_read.rst
    E2    a5933dd  one-macro route     n/a        n/a         n/a       n/a         136/10  n/a          n/a      macro_edges.rst
    E3    bd4c8ed  one-macro route     n/a        n/a         n/a       n/a         0       n/a          n/a      macro_edges.rst
@@ -81,7 +83,9 @@ R8's, and it was the first signed-off run. R10 is a clean checkout of
 0bb093e, whose databases all equal R9's. X3 is the ECO of commit e219a12
 (two rounds on extracted parasitics) on a copy of R9's routed database, at
 6 threads; its router markers are the same three counted in each of six
-incremental routes. The R5 rows after global route are of the
+incremental routes. The release-bar rows are ``signoff run --release`` on
+the finished build of the run, in its own checkout (route_r11.rst,
+section 3). The R5 rows after global route are of the
 database reloaded afresh; its detailed route ran with the antenna repair
 after it left out on the command line. The sign-off DRC column gives the
 router markers that the routing check counts, and the cells of those rows are the placed cells.
