@@ -147,5 +147,6 @@ on the placed database. The function checks and the four-state check run
 beside the placement, and the scan shift beside the early sign-off. On
 commit 3d38014 it passed 8 of 8 steps in 23 min 43 s here with an empty
 HOME, of which the placement took 21 min 55 s, and the landing run of
-commit 0bb093e passed in 1,187 s. `make` rebuilds every result from
+commit 0bb093e passed in 1,187 s. On commit 115deef it passed 8 of 8 here
+in 27 min 28 s, beside a sign-off run. `make` rebuilds every result from
 committed files (`make finish` to GDS, `make views`, `make signoff`).
