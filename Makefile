@@ -44,7 +44,7 @@ FLOW_ECO    = flow/config_eco.mk flow/eco.tcl flow/grt_pre.tcl flow/padding.tcl 
 KIT_OUTPUTS = build/kit/kit.mk build/kit/*.tcl build/kit/sram/*
 
 kit_inputs       = $(sort $(wildcard kit/*))
-synth_inputs     = $(sort $(wildcard rtl/*.sv rtl/*.svh)) $(FLOW_COMMON) \
+synth_inputs     = $(sort $(wildcard rtl/*.sv rtl/*.svh)) $(FLOW_COMMON) flow/synth.tcl \
                    flow/synth_check.tcl flow/cell_count.tcl
 floorplan_inputs = $(FLOW_COMMON) flow/outline.tcl flow/scan_replace.tcl flow/pins.tcl \
                    flow/routing_layers.tcl flow/macros.tcl flow/macro_check.tcl \

@@ -53,17 +53,19 @@ export CPMD_FUNC_SDC        = $(SDC_FILE)
 # ==============================================================================
 
 # read_slang drops assertions (--ignore-assertions) and defines SYNTHESIS
-export SYNTH_HDL_FRONTEND      = slang
-export SYNTH_HIERARCHICAL      = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 1000
-# ABC's delay script without the kit's full-adder map: the map gives ripple
-# chains of fa_1 (1.27 ns a bit at ss) that missed placement by 4 ns, while
-# -noabc with ABC_AREA doubled the cell count (run record, First synthesis).
-export SYNTH_ARGS              =
-export ABC_AREA                = 0
-export ADDER_MAP_FILE          =
-export ABC_CLOCK_PERIOD_IN_PS  = 12500
-export POST_SYNTH_TCL          = $(FLOW_DIR)/synth_check.tcl
+export SYNTH_HDL_FRONTEND        = slang
+export SYNTH_HIERARCHICAL        = 1
+export SYNTH_MINIMUM_KEEP_SIZE   = 1000
+# The kit's full and half adders map every sum. Units whose adders lie on
+# long paths skip Yosys's pre-mapping ABC pass (flow/synth.tcl), which would
+# turn their sums into ripple chains of full adders (runs/synthesis.rst).
+export SYNTH_ARGS                =
+export ABC_AREA                  = 0
+export ADDER_MAP_FILE            = $(FLOW_HOME)/platforms/sky130hd/cells_adders_hd.v
+export SYNTH_SCRIPT              = $(FLOW_DIR)/synth.tcl
+export CPMD_SYNTH_DIRECT_MODULES = cpmd_bmu cpmd_ctrl cpmd_scaler
+export ABC_CLOCK_PERIOD_IN_PS    = 12500
+export POST_SYNTH_TCL            = $(FLOW_DIR)/synth_check.tcl
 
 # ==============================================================================
 # Floorplan
