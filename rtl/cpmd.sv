@@ -123,6 +123,8 @@ module cpmd #(
   logic        f_valid;
   logic        f_first;
   logic        f_par;
+  logic [3:0]  f_par_branch;
+  logic [3:0]  f_first_branch;
   logic        f_leave;
   logic        f_hidx;
   logic [5:0]  f_ring;
@@ -174,6 +176,8 @@ module cpmd #(
     .f_leave           (f_leave),
     .f_hidx            (f_hidx),
     .f_ring            (f_ring),
+    .f_par_branch      (f_par_branch),
+    .f_first_branch    (f_first_branch),
     .tr_valid          (tr_valid),
     .tr_first          (tr_first),
     .tr_last           (tr_last),
@@ -309,6 +313,8 @@ module cpmd #(
     .f_leave         (f_leave),
     .f_hidx          (f_hidx),
     .f_ring          (f_ring),
+    .f_par_branch    (f_par_branch),
+    .f_first_branch  (f_first_branch),
     .decision        (decision),
     .bm0             (bm0),
     .bm1             (bm1),

@@ -18,6 +18,8 @@ module cpmd_bmu (
   input  logic        f_leave,
   input  logic        f_hidx,
   input  logic [5:0]  f_ring,
+  input  logic [3:0]  f_par_branch,
+  input  logic [3:0]  f_first_branch,
 
   // decision of the forward unit, stage 5
   input  logic [1:0]  decision,
@@ -131,10 +133,24 @@ module cpmd_bmu (
   // The state of the next position is decoded a cycle early, so the predecessor selects come from
   // a register instead of the slot counter.
   logic [3:0] state0;
+  logic [1:0] state0_branch [4];
   tag_t       tag0;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     state0 <= forward_state(c - 4'd5);
+  end
+
+  // Each predecessor branch reads its own copy of the state
+  for (genvar x = 0; x < 4; x++) begin : g_branch
+    logic [3:0] next_state;
+
+    assign next_state = forward_state(c - 4'd5);
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      state0_branch[x] <= next_state[1:0];
+    end
   end
   assign tag0.valid = f_valid;
   assign tag0.first = f_first;
@@ -160,12 +176,12 @@ module cpmd_bmu (
 
   always_comb begin
     for (int x = 0; x < 4; x++) begin
-      if (f_first) begin
+      if (f_first_branch[x]) begin
         pred_rot_i[x] = '0;
         pred_rot_q[x] = '0;
       end else begin
-        pred_rot_i[x] = rot_ref_i[f_par][{state0[1:0], x[1:0]}];
-        pred_rot_q[x] = rot_ref_q[f_par][{state0[1:0], x[1:0]}];
+        pred_rot_i[x] = rot_ref_i[f_par_branch[x]][{state0_branch[x], x[1:0]}];
+        pred_rot_q[x] = rot_ref_q[f_par_branch[x]][{state0_branch[x], x[1:0]}];
       end
     end
   end

@@ -38,6 +38,8 @@ module cpmd_ctrl (
   output logic        f_leave,
   output logic        f_hidx,
   output logic [5:0]  f_ring,
+  output logic [3:0]  f_par_branch,
+  output logic [3:0]  f_first_branch,
 
   // training descriptor, stable from c = 12 to the next c = 11
   output logic        tr_valid,
@@ -261,6 +263,7 @@ module cpmd_ctrl (
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       f_valid <= 1'b0;
@@ -276,6 +279,22 @@ module cpmd_ctrl (
       f_leave <= leave_ok;
       f_hidx  <= slot_hidx;
       f_ring  <= slot;
+    end
+  end
+
+  // One copy of the parity and first flag for each predecessor branch of the BMU, whose selects
+  // would otherwise hang on one flop through a buffer tree across the band. The keep attribute
+  // stops synthesis from merging the copies.
+  for (genvar x = 0; x < 4; x++) begin : g_branch
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        f_par_branch[x]   <= 1'b0;
+        f_first_branch[x] <= 1'b0;
+      end else if (advance && c == 4'd5) begin
+        f_par_branch[x]   <= slot[0];
+        f_first_branch[x] <= slot_first;
+      end
     end
   end
 

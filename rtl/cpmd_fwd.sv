@@ -99,7 +99,25 @@ module cpmd_fwd (
 
   always_ff @(posedge clk) begin
     tag1 <= tag0;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
     tag2 <= tag1;
+  end
+
+  // Each predecessor branch reads its own copy of the select
+  logic       first2_branch [4];
+  logic       par2_branch   [4];
+  logic [1:0] state2_branch [4];
+
+  for (genvar x = 0; x < 4; x++) begin : g_branch
+    (* keep *)
+    always_ff @(posedge clk) begin
+      first2_branch[x] <= tag1.first;
+      par2_branch[x]   <= tag1.par;
+      state2_branch[x] <= tag1.state[1:0];
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -115,10 +133,10 @@ module cpmd_fwd (
 
   always_comb begin
     for (int x = 0; x < 4; x++) begin
-      if (tag2.first) begin
+      if (first2_branch[x]) begin
         pred_alpha2[x] = '0;
       end else begin
-        pred_alpha2[x] = alpha[tag2.par][{tag2.state[1:0], x[1:0]}];
+        pred_alpha2[x] = alpha[par2_branch[x]][{state2_branch[x], x[1:0]}];
       end
     end
   end
