@@ -120,8 +120,10 @@ module cpmd_bmu (
   // ---------------------------------------------------------------------------
   // Per-state survivor registers, two copies by slot parity
   // ---------------------------------------------------------------------------
-  logic signed [11:0] rot_ref_i [2][16];
-  logic signed [11:0] rot_ref_q [2][16];
+  // Packed, so that synthesis keeps them as registers and does not absorb the branch select copies
+  // into memory read ports
+  logic [1:0][15:0][11:0] rot_ref_i;
+  logic [1:0][15:0][11:0] rot_ref_q;
   logic signed [11:0] base_i    [2][16];
   logic signed [11:0] base_q    [2][16];
   logic        [3:0]  theta     [2][16];
@@ -144,13 +146,16 @@ module cpmd_bmu (
   // Each predecessor branch reads its own copy of the state
   for (genvar x = 0; x < 4; x++) begin : g_branch
     logic [3:0] next_state;
+    logic [1:0] state;
 
     assign next_state = forward_state(c - 4'd5);
 
     (* keep *)
     always_ff @(posedge clk) begin
-      state0_branch[x] <= next_state[1:0];
+      state <= next_state[1:0];
     end
+
+    assign state0_branch[x] = state;
   end
   assign tag0.valid = f_valid;
   assign tag0.first = f_first;

@@ -81,7 +81,9 @@ module cpmd_fwd (
     logic [3:0] state;
   } tag_t;
 
-  logic [15:0] alpha [2][16];
+  // Packed, so that synthesis keeps it as registers and does not absorb the branch select copies
+  // into memory read ports
+  logic [1:0][15:0][15:0] alpha;
 
   // ---------------------------------------------------------------------------
   // Stages 0 and 1: tags only
@@ -112,12 +114,20 @@ module cpmd_fwd (
   logic [1:0] state2_branch [4];
 
   for (genvar x = 0; x < 4; x++) begin : g_branch
+    logic       first;
+    logic       par;
+    logic [1:0] state;
+
     (* keep *)
     always_ff @(posedge clk) begin
-      first2_branch[x] <= tag1.first;
-      par2_branch[x]   <= tag1.par;
-      state2_branch[x] <= tag1.state[1:0];
+      first <= tag1.first;
+      par   <= tag1.par;
+      state <= tag1.state[1:0];
     end
+
+    assign first2_branch[x] = first;
+    assign par2_branch[x]   = par;
+    assign state2_branch[x] = state;
   end
 
   // ---------------------------------------------------------------------------
@@ -199,7 +209,7 @@ module cpmd_fwd (
   // ---------------------------------------------------------------------------
   // Rows group the outgoing branches of four states in backward order, while the metrics arrive by
   // incoming branch in forward order, so a whole symbol is staged before its four rows are written.
-  logic [9:0] stage [2][16][4];
+  logic [1:0][15:0][3:0][9:0] stage;
 
   always_ff @(posedge clk) begin
     for (int x = 0; x < 4; x++) begin
