@@ -48,11 +48,11 @@ synth_inputs     = $(sort $(wildcard rtl/*.sv rtl/*.svh)) $(FLOW_COMMON) flow/sy
                    flow/synth_check.tcl flow/cell_count.tcl
 floorplan_inputs = $(FLOW_COMMON) flow/outline.tcl flow/scan_replace.tcl flow/pins.tcl \
                    flow/routing_layers.tcl flow/macros.tcl flow/macro_check.tcl \
-                   flow/tapcell.tcl flow/pdn.tcl flow/pdn_post.tcl
+                   flow/tapcell.tcl flow/pdn.tcl flow/pdn_post.tcl flow/spares.tcl
 gp_inputs        = $(FLOW_COMMON) flow/place_pre.tcl flow/place_post.tcl flow/padding.tcl \
                    flow/capture_registers.tcl flow/scan_stitch.tcl flow/macro_buffers.tcl \
-                   flow/check_constraints.tcl flow/cell_count.tcl
-place_inputs     = $(FLOW_COMMON) flow/padding.tcl
+                   flow/check_constraints.tcl flow/cell_count.tcl flow/spares.tcl
+place_inputs     = $(FLOW_COMMON) flow/padding.tcl flow/spares.tcl flow/spares_check.tcl
 first-grt_inputs = $(FLOW_COMMON) flow/grt_pre.tcl flow/padding.tcl flow/first_route.tcl \
                    flow/congestion.tcl flow/congestion_image.py
 cts_inputs       = $(FLOW_COMMON) $(FLOW_CTS) flow/cts_pre.tcl flow/cts_post.tcl flow/buffer_chains.tcl \
@@ -63,7 +63,8 @@ grt_inputs       = $(FLOW_COMMON) $(FLOW_CTS) $(FLOW_GRT) flow/global_route.tcl 
                    flow/padding.tcl flow/margin_report.tcl
 route_inputs     = $(FLOW_COMMON) $(FLOW_CTS) $(FLOW_GRT) $(FLOW_ROUTE) flow/pin_edges.tcl
 eco_inputs       = $(FLOW_COMMON) $(FLOW_CTS) $(FLOW_GRT) $(FLOW_ROUTE) $(FLOW_ECO)
-finish_inputs    = $(FLOW_COMMON) $(FLOW_CTS) $(FLOW_GRT) $(FLOW_ROUTE) flow/pin_edges.tcl $(FLOW_ECO)
+finish_inputs    = $(FLOW_COMMON) $(FLOW_CTS) $(FLOW_GRT) $(FLOW_ROUTE) flow/pin_edges.tcl $(FLOW_ECO) \
+                   flow/spares.tcl flow/spares_check.tcl
 
 # $(1) stage, $(2) further files, $(3) tool version command
 define hash_rule

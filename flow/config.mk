@@ -130,6 +130,22 @@ export CPMD_RESET_PORTS       = core_rst_n axil_rst_n
 export CPMD_TIE_CELLS = $(sort $(firstword $(TIEHI_CELL_AND_PORT)) $(firstword $(TIELO_CELL_AND_PORT)))
 
 # ==============================================================================
+# Spare cells
+# ==============================================================================
+
+# Groups of this mix and one tie cell, as many as make CPMD_SPARE_SHARE percent
+# of the synthesized standard-cell area. The outline counts them, placement
+# inserts them after global placement, and both hooks below check them.
+export CPMD_SPARE_SHARE = 1.0
+export CPMD_SPARE_GROUP = sky130_fd_sc_hd__sdfxtp_1 sky130_fd_sc_hd__mux2_1 \
+                          sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2 \
+                          sky130_fd_sc_hd__nand2_1 sky130_fd_sc_hd__nand2_1 \
+                          sky130_fd_sc_hd__nor2_1 sky130_fd_sc_hd__nor2_1 \
+                          sky130_fd_sc_hd__a21oi_1 sky130_fd_sc_hd__o21ai_1
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/spares_check.tcl
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/spares_check.tcl
+
+# ==============================================================================
 # Clock tree, route and finish
 # ==============================================================================
 

@@ -15,6 +15,15 @@ foreach entry [capture_registers $block] {
 }
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Before the stitching, so that the spare flops join the chains
+source [file join $flow_dir spares.tcl]
+cpmd_spares::insert $block
+cpmd_spares::report $block $::env(REPORTS_DIR)/3_3_spares.rpt
+
+# ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
 
@@ -27,6 +36,13 @@ log_cmd estimate_parasitics -placement
 
 # insert_buffer stops on parasitics older than the stitching (EST-0104)
 source [file join $flow_dir macro_buffers.tcl]
+log_cmd estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Spare flop outputs
+# ------------------------------------------------------------------------------
+
+cpmd_spares::buffer_flops $block sky130_fd_sc_hd__buf_2
 log_cmd estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------

@@ -12,6 +12,8 @@ set target_halo        10.0
 set channel_two_rows   {80.0 100.0}
 set channel_one_row    {40.0 100.0}
 set channel_strays     0.001
+set spare_share        {0.7 1.5}
+set spare_mouth_reach  20.0
 set top_signal_layer   met4
 set supply_layers      {met1 met4 met5}
 set scan_chains        8
@@ -43,6 +45,7 @@ if {![info exists ::env(CPMD_CHECK_DB)] || ![file exists $::env(CPMD_CHECK_DB)]}
   utl::error FLW 990 "No database to check (CPMD_CHECK_DB)."
 }
 source $::env(SCRIPTS_DIR)/util.tcl
+source [file join [file dirname [info script]] .. flow spares.tcl]
 read_db $::env(CPMD_CHECK_DB)
 
 set block [ord::get_db_block]
@@ -331,6 +334,7 @@ foreach channel $channels {
   check [format "channel at %.0f um" [um $cx0]] [expr {$rows > 0 && $width >= $low && $width <= $high}] \
     [format "%.1f um for %d pin rows, %.0f to %.0f allowed" $width $rows $low $high]
 }
+set pin_channels $channels
 set channels [concat $channels $pockets]
 
 # Only capture registers, buffers, ties, lockups and physical cells in them
@@ -470,10 +474,15 @@ foreach inst [[[$synth_db getChip] getBlock] getInsts] {
   set synth_area [expr {$synth_area + double([$master getWidth]) * [$master getHeight]}]
 }
 
-set utilization [expr {100.0 * $synth_area / $open}]
+# Spares count in the starting utilization
+set synth_area   [expr {$synth_area / $dbu / $dbu}]
+set spare_groups [cpmd_spares::group_count [ord::get_db] $synth_area]
+set spare_rule   [expr {$spare_groups * [cpmd_spares::group_area [ord::get_db]]}]
+
+set utilization [expr {100.0 * ($synth_area + $spare_rule) * $dbu * $dbu / $open}]
 check "utilization" [expr {abs($utilization - $target_utilization) <= $utilization_band}] \
-  [format "%.1f%% of %.0f um2 open to standard cells, target %.0f%%; placed cells %.1f%%" \
-    $utilization [expr {$open / $dbu / $dbu}] $target_utilization [expr {100.0 * $cell_area / $open}]]
+  [format "%.1f%% of %.0f um2 open to standard cells with %.0f um2 of spares, target %.0f%%; placed cells %.1f%%" \
+    $utilization [expr {$open / $dbu / $dbu}] $spare_rule $target_utilization [expr {100.0 * $cell_area / $open}]]
 
 # ==============================================================================
 # Pins
@@ -873,6 +882,125 @@ check "scan chain structure" [expr {$chain_errors eq {}}] \
   [expr {$chain_errors eq {} ? "lengths [join $lengths {, }], $lockups lockup latches" : [join [lrange $chain_errors 0 4] {; }]}]
 
 # ==============================================================================
+# Spare cells
+# ==============================================================================
+
+set mix [lsort [lmap master [cpmd_spares::masters [ord::get_db]] { $master getName }]]
+set clock_net [[$block findBTerm core_clk] getNet]
+set groups [dict create]
+set boxes  [dict create]
+set spare_area 0
+set misplaced {}
+set wiring {}
+foreach inst [cpmd_spares::spares $block] {
+  set group  [cpmd_spares::group_of $inst]
+  set master [$inst getMaster]
+  set box    [box_list [$inst getBBox]]
+  dict lappend groups $group $inst
+  incr spare_area [expr {[$master getWidth] * [$master getHeight]}]
+
+  foreach channel $channels {
+    if {[overlaps $box $channel]} {
+      lappend misplaced "[$inst getName] in the channel at [um [lindex $channel 0]] um"
+    }
+  }
+  foreach macro $macros {
+    if {[overlaps $box [cpmd_spares::grow [box_list [$macro getBBox]] $halo]]} {
+      lappend misplaced "[$inst getName] in the halo of [$macro getName]"
+    }
+  }
+
+  # Gates and ties held and tied, flops free on the clock and scan enable
+  set tie_net [$block findNet [regsub {_[^_]+$} [$inst getName] _tie_lo]]
+  if {[$master findMTerm SCD] ne "NULL"} {
+    if {[$inst isDoNotTouch]} {
+      lappend wiring "[$inst getName] is dont_touch"
+    }
+    if {[[$inst findITerm CLK] getNet] ne $clock_net || [[$inst findITerm D] getNet] ne $tie_net
+        || [source_port [[$inst findITerm SCE] getNet]] ne "scan_en"} {
+      lappend wiring "[$inst getName] off core_clk, its tie or scan_en"
+    }
+    continue
+  }
+  if {![$inst isDoNotTouch]} {
+    lappend wiring "[$inst getName] is not dont_touch"
+  }
+  foreach iterm [signal_inputs $inst] {
+    if {[$iterm getNet] ne $tie_net} {
+      lappend wiring "[$inst getName]/[[$iterm getMTerm] getName] not on its tie"
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $tie_net} {
+      lappend wiring "[$inst getName]/[[$iterm getMTerm] getName] connected"
+    }
+  }
+}
+
+set spare_lines [list [format "# %-10s %5s %5s %9s %9s %9s" group cells flops "area um2" "x um" "y um"]]
+set incomplete {}
+set regions {}
+dict for {group members} [lsort -dictionary -stride 2 $groups] {
+  set x0 1e12
+  set y0 1e12
+  set x1 -1e12
+  set y1 -1e12
+  set flops 0
+  set area 0
+  foreach inst $members {
+    lassign [box_list [$inst getBBox]] bx0 by0 bx1 by1
+    set x0 [expr {min($x0, $bx0)}]
+    set y0 [expr {min($y0, $by0)}]
+    set x1 [expr {max($x1, $bx1)}]
+    set y1 [expr {max($y1, $by1)}]
+    incr flops [expr {[[$inst getMaster] findMTerm SCD] ne "NULL"}]
+    incr area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+  }
+  if {[lsort [lmap inst $members { [$inst getMaster] getName }]] ne $mix} {
+    lappend incomplete $group
+  }
+  dict set boxes $group [list $x0 $y0 $x1 $y1]
+  dict incr regions [regsub {[0-9]+$} $group ""]
+  lappend spare_lines [format "  %-10s %5d %5d %9.1f %9.1f %9.1f" $group [llength $members] $flops \
+    [expr {$area / double($dbu * $dbu)}] [um [expr {($x0 + $x1) / 2}]] [um [expr {($y0 + $y1) / 2}]]]
+}
+foreach line $spare_lines {
+  puts $line
+}
+
+# A group stands at each channel mouth, just north of the channel's end
+set mouths_missing {}
+foreach channel $pin_channels {
+  lassign $channel cx0 cy0 cx1 cy1
+  set found 0
+  dict for {group box} $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x0 >= $cx0 && $x1 <= $cx1 && $y0 >= $cy1 && $y0 <= $cy1 + $spare_mouth_reach * $dbu} {
+      set found 1
+    }
+  }
+  if {!$found} {
+    lappend mouths_missing [format "%.0f um" [um $cx0]]
+  }
+}
+
+set spare_count [llength [cpmd_spares::spares $block]]
+set region_text [join [lmap {region number} $regions { format "%d %s" $number $region }] {, }]
+check "spare groups" [expr {[dict size $groups] == $spare_groups && $incomplete eq {}}] \
+  "[dict size $groups] groups of [llength $mix] cells ($region_text), rule $spare_groups[expr {$incomplete eq {} ? "" : ", incomplete [join [lrange $incomplete 0 4] {, }]"}]"
+check "spare area" [expr {$spare_area / double($dbu * $dbu) >= [lindex $spare_share 0] / 100.0 * $synth_area
+                          && $spare_area / double($dbu * $dbu) <= [lindex $spare_share 1] / 100.0 * $synth_area}] \
+  [format "%d cells, %.0f um2, %.2f%% of the synthesized %.0f um2, %.1f to %.1f%% allowed" $spare_count \
+    [expr {$spare_area / double($dbu * $dbu)}] [expr {100.0 * $spare_area / double($dbu * $dbu) / $synth_area}] \
+    $synth_area {*}$spare_share]
+check "spare positions" [expr {$misplaced eq {} && $spare_count > 0}] \
+  [expr {$misplaced eq {} ? "none in a channel or macro halo" : "[llength $misplaced] cells, [join [lrange $misplaced 0 2] {; }]"}]
+check "spare channel mouths" [expr {$mouths_missing eq {}}] \
+  [expr {$mouths_missing eq {} ? "a group above each of [llength $pin_channels] channels" : "none above the channels at [join $mouths_missing {, }]"}]
+check "spare connections" [expr {$wiring eq {} && $spare_count > 0}] \
+  [expr {$wiring eq {} ? "gates tied and dont_touch, flops on core_clk and scan_en" : [join [lrange $wiring 0 2] {; }]}]
+
+# ==============================================================================
 # Report
 # ==============================================================================
 
@@ -884,6 +1012,8 @@ foreach result $results {
   puts $line
   puts $out $line
 }
+puts $out ""
+puts $out [join $spare_lines \n]
 close $out
 if {$failures} {
   utl::error FLW 991 "$failures floorplan checks failed."
