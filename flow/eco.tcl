@@ -18,7 +18,8 @@ set block    [ord::get_db_block]
 set eco_dir  $::env(OBJECTS_DIR)/eco
 set started  [clock seconds]
 file mkdir $eco_dir
-file delete $::env(REPORTS_DIR)/5_2_eco.rpt
+file delete $::env(REPORTS_DIR)/5_2_eco.rpt \
+  {*}[glob -nocomplain $::env(REPORTS_DIR)/congestion_eco*.rpt]
 
 # ==============================================================================
 # Parasitics
@@ -324,10 +325,47 @@ proc eco_slow_pins {block limit} {
   return $by_net
 }
 
+# Midpoint of every split buffer's net, by buffer name
+set ::split_midpoints [dict create]
+
+# Largest distance of a split buffer from its net's midpoint, in um, and the
+# buffer's name
+proc eco_split_offset {block} {
+  set worst 0.0
+  set worst_name ""
+  dict for {name midpoint} $::split_midpoints {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lassign $midpoint mx my
+    set distance [ord::dbu_to_microns [expr {abs($x - $mx) + abs($y - $my)}]]
+    if {$distance > $worst} {
+      set worst $distance
+      set worst_name $name
+    }
+  }
+  return [list $worst $worst_name]
+}
+
 # A buffer halfway between the driver and the slow loads. Where the driver's
 # own output is slow, every load moves behind the buffer.
+#
+# A midpoint that lies over a macro, or in a macro channel without rows, has
+# no site near it, and the legalizer takes the buffer to the nearest free
+# site at the macro's edge (up to 214 um away on R11's database). The
+# midpoints are kept, so that every legalization reports how far the buffers
+# lie from them.
 proc eco_split_slow_nets {block limit cell} {
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
   set count 0
+  set over_macro 0
   dict for {name terms} [eco_slow_pins $block $limit] {
     set net [$block findNet $name]
     set driver [$net getFirstOutput]
@@ -353,16 +391,23 @@ proc eco_split_slow_nets {block limit cell} {
     }
     lassign [$driver getAvgXY] ok dx dy
     set n [llength $loads]
-    set x [expr {($dx + double($sx) / $n) / 2.0}]
-    set y [expr {($dy + double($sy) / $n) / 2.0}]
+    set x [expr {round(($dx + double($sx) / $n) / 2.0)}]
+    set y [expr {round(($dy + double($sy) / $n) / 2.0)}]
+    foreach box $macros {
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        incr over_macro
+        break
+      }
+    }
     set pins [lmap load $loads {get_pins [[$load getInst] getName]/[[$load getMTerm] getName]}]
     set buffer [eco_new_name $block eco_slew_buf]
-    insert_buffer -buffer_cell $cell -load_pins $pins \
-      -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
-      -buffer_name $buffer -net_name ${buffer}_net
+    set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins $pins \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name $buffer -net_name ${buffer}_net]]
+    dict set ::split_midpoints [$inst getName] [list $x $y]
     incr count
   }
-  utl::info FLW 983 "ECO: $count slow nets split at their midpoint."
+  utl::info FLW 983 "ECO: $count slow nets split at their midpoint, $over_macro of them over a macro."
   return $count
 }
 
@@ -617,6 +662,11 @@ proc eco_legalize {block cells_before} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+  if {[dict size $::split_midpoints] > 0} {
+    lassign [eco_split_offset $block] offset name
+    utl::info FLW 991 [format "ECO: split buffers up to %.1f um from their net's midpoint (%s)." \
+      $offset $name]
+  }
 }
 
 # Wires of every net whose pins changed, or that touches a cell that was
@@ -686,10 +736,17 @@ dict set before markers \
 set cells_before       [eco_cells $block]
 set connections_before [eco_connections $block]
 
+# Every global_route call names its own congestion report, numbered by
+# route. The router keeps a pointer to the last name that it was given, and a
+# later call without one, -start_incremental included, writes its report
+# under a garbled name in the working directory.
+set round 1
+
 # Changed nets are estimated from Steiner trees, and every other net keeps
 # its extracted parasitics
 est::set_parasitics_src placement
-log_cmd global_route -start_incremental
+log_cmd global_route -start_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_${round}_start.rpt
 
 # Slow nets and clock leaves are found on the extracted parasitics, before
 # anything is estimated
@@ -734,7 +791,7 @@ global_connect
 eco_legalize $block $cells_before
 eco_destroy_wires $block $cells_before $connections_before
 log_cmd global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
 
 log_cmd detailed_route {*}$route_args
 
@@ -742,26 +799,25 @@ log_cmd detailed_route {*}$route_args
 # Antenna rounds
 # ==============================================================================
 
-proc eco_antenna_round {block report route_args} {
+proc eco_antenna_round {block report route_args route} {
   set cells_before       [eco_cells $block]
   set connections_before [eco_connections $block]
-  log_cmd global_route -start_incremental
+  log_cmd global_route -start_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_${route}_start.rpt
   set counts [eco_repair_antennas $block $report]
   global_connect
   eco_legalize $block $cells_before
   eco_destroy_wires $block $cells_before $connections_before
-
-  # A second incremental route in one session wrote its congestion report
-  # under a garbled name, so only the first round keeps one
-  log_cmd global_route -end_incremental -allow_congestion
+  log_cmd global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$route.rpt
   log_cmd detailed_route {*}$route_args
   return $counts
 }
 
-set round 1
 set antennas [check_antennas -report_file $eco_dir/round_${round}_antenna.rpt]
 while {$antennas > 0 && $round < $::env(CPMD_ECO_ANTENNA_ROUNDS)} {
-  set counts [eco_antenna_round $block $eco_dir/round_${round}_antenna.rpt $route_args]
+  set counts [eco_antenna_round $block $eco_dir/round_${round}_antenna.rpt $route_args \
+    [expr {$round + 1}]]
   utl::info FLW 982 "ECO round [expr {$round + 1}]: [dict get $counts diodes] antenna diodes and [dict get $counts buffers] antenna buffers inserted."
   incr round
   set antennas [check_antennas -report_file $eco_dir/round_${round}_antenna.rpt]
@@ -793,7 +849,8 @@ while {$extracted < $::env(CPMD_ECO_EXTRACTED_ROUNDS)} {
   }
   set cells_before       [eco_cells $block]
   set connections_before [eco_connections $block]
-  log_cmd global_route -start_incremental
+  log_cmd global_route -start_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_[expr {$round + 1}]_start.rpt
   eco_split_slow_nets $block $::env(CPMD_ECO_SPLIT_SLEW) $::env(CPMD_ECO_SPLIT_BUFFER)
   log_cmd repair_timing -setup -skip_buffer_removal -verbose \
     -setup_margin $::env(CPMD_ECO_SETUP_MARGIN)
@@ -804,12 +861,14 @@ while {$extracted < $::env(CPMD_ECO_EXTRACTED_ROUNDS)} {
   global_connect
   eco_legalize $block $cells_before
   eco_destroy_wires $block $cells_before $connections_before
-  log_cmd global_route -end_incremental -allow_congestion
+  log_cmd global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_[expr {$round + 1}].rpt
   log_cmd detailed_route {*}$route_args
   incr round
   set antennas [check_antennas -report_file $eco_dir/round_${round}_antenna.rpt]
   if {$antennas > 0} {
-    set counts [eco_antenna_round $block $eco_dir/round_${round}_antenna.rpt $route_args]
+    set counts [eco_antenna_round $block $eco_dir/round_${round}_antenna.rpt $route_args \
+      [expr {$round + 1}]]
     utl::info FLW 989 "ECO extracted round $extracted: [dict get $counts diodes] antenna diodes and [dict get $counts buffers] antenna buffers inserted."
     incr round
   }
@@ -834,6 +893,10 @@ dict set after markers \
 
 file copy -force $eco_dir/5_2_route.odb $::env(RESULTS_DIR)/5_2_route.odb
 
+lassign [eco_split_offset $block] split_offset split_name
+utl::info FLW 992 [format "ECO: %d split buffers, the farthest %.1f um from its net's midpoint (%s)." \
+  [dict size $::split_midpoints] $split_offset $split_name]
+
 set rows {
   setup_slow "Setup WNS at ss (ns)"
   setup_fast "Setup WNS at ff (ns)"
@@ -856,6 +919,8 @@ foreach {key label} $rows {
 }
 puts $report ""
 puts $report [format "%-34s %10d" "Incremental routes" $round]
+puts $report [format "%-34s %10d" "Split buffers" [dict size $::split_midpoints]]
+puts $report [format "%-34s %10.1f" "Split-buffer offset, largest (um)" $split_offset]
 puts $report [format "%-34s %10d" "Run time (s)" [expr {[clock seconds] - $started}]]
 close $report
 puts [exec cat $::env(REPORTS_DIR)/5_2_eco.rpt]

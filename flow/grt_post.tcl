@@ -8,9 +8,12 @@ source [file join [file dirname [info script]] padding.tcl]
 # The flow's own repair after global route is skipped (SKIP_INCREMENTAL_REPAIR),
 # since its incremental route stops on a single overflowing cell. The same
 # repair runs here, and each incremental route allows congestion and reports
-# it, so that the detailed router takes the few cells left over.
+# it, so that the detailed router takes the few cells left over. Each call
+# names its congestion report, since the router keeps a pointer to the last
+# name that it was given and a call without one writes under a stale name.
 proc cpmd_grt_incremental {name} {
-  global_route -start_incremental
+  global_route -start_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_${name}_start.rpt
   detailed_placement
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_$name.rpt

@@ -296,3 +296,123 @@ R9. The cause in the macro's abstract was not looked into.
 X3 was not taken to GDS or sign-off. Its flow is that of run R11, a clean
 checkout of commit e219a12 (route_r11.rst).
 
+
+9. Run X4: congestion report names and split-buffer offsets on R11's routed database
+------------------------------------------------------------------------------------
+
+Run X4 is ``make eco-rerun NUM_CORES=3`` on a copy of R11's build, starting
+from R11's ``5_2_drt.odb`` (hash ``3624dc14fc98``), at 3 threads. It ran the
+stage with the split-buffer figures below and with named congestion reports
+for the ``-end_incremental`` routes. It took about 5,300 s with a peak of
+7.2 GB. Its ``5_2_route.odb`` has R11's hash (``6952637bea19``), so the
+changes leave the stage's result as it was.
+
+The global router keeps a pointer to the file name of the last
+``-congestion_report_file`` that it was given, and Tcl frees that string
+when the command returns. A later ``global_route`` call without a name of
+its own writes its report through the stale pointer. This includes
+``-start_incremental``, which routes the whole block again and reports its
+congestion. R11 left such a file, named by the control character ``\004``,
+in the checkout root. X4, with only the ``-end_incremental`` routes named,
+still left two files with names of six unprintable bytes, written at 19:28
+and 19:57 at the start of two of its later routes. Both hold 4,295 bytes and
+equal R11's ``congestion.rpt``. Every ``global_route`` call of the stage now
+names its report, ``congestion_eco_<n>_start.rpt`` and
+``congestion_eco_<n>.rpt`` for incremental route n, and the stage deletes
+the old ones when it starts.
+
+The same fault was in ``flow/grt_post.tcl``. Its incremental routes start
+after the named global route of the session. R11's ``congestion.rpt`` is
+dated 11:21, ten minutes after that route, so it was most likely written
+over by those starts. Each start there now writes
+``congestion_<name>_start.rpt``. The starts of ``flow/grt_clock_diodes.tcl``
+and ``flow/grt_repair.tcl`` are the first routes of their sessions, and the
+full routes of ``flow/first_route.tcl``, ``flow/global_route.tcl`` and
+``flow/grt_post.tcl`` were already named.
+
+The naming was checked in a session on ``5_2_drt.odb`` that ran two named
+pairs of ``-start_incremental`` and ``-end_incremental`` and then one
+unnamed pair, as the stage did before. Only the unnamed pair left a file in
+the working directory, named after the text of an earlier command. The
+session printed (directory shortened)::
+
+   TEST named route 1, strays in .../grt_cwd:
+   TEST named route 2, strays in .../grt_cwd:
+   TEST unnamed route 3, strays in .../grt_cwd: {{global_route -start_incremental} 4295}
+
+Each slow net is split by a buf_8 at the midpoint between its driver and the
+centroid of its slow loads. To separate the legalization from the choice of
+midpoint, the split step was run alone on R11's ``5_2_drt.odb`` with the
+stage's own ss and ff extraction of that database, then legalized as the
+stage does. Of the 69 midpoints, 21 lie over an SRAM macro and 2 in the 21
+um channel between ``u_bm_ram4`` and ``u_alpha_ram``, which has no rows. Of
+the 23 buffers that ended more than 20 um from their midpoint, 22 are among
+these, and one lies 26.6 um away among full rows. The farthest,
+``u_mf_ram1/eco_slew_buf_9691529567`` at 212.3 um, has its midpoint 194 um
+inside ``u_mf_ram1`` and was placed at the macro's left edge. An explicit
+search of the rows for the free site nearest each midpoint, tried on the
+same split, found the same sites, or sites within 4 um, for the far buffers
+(212.3 um at most) and fared worse on the near ones, where the legalizer
+then moved its choice by up to 28 um. The legalizer therefore already takes
+each buffer to the nearest free site, and the offset is set by where the
+midpoint falls. The search was not kept, and the buffers are placed as
+before.
+
+The stage now keeps the midpoint of every split buffer. The split step
+counts the midpoints that lie over a macro, every legalization logs the
+largest offset, and the end of the stage logs it again and gives it in
+``5_2_eco.rpt`` with the number of split buffers. The lines of X4 are::
+
+   [INFO FLW-0983] ECO: 69 slow nets split at their midpoint, 21 of them over a macro.
+   [INFO FLW-0991] ECO: split buffers up to 212.3 um from their net's midpoint (u_mf_ram1/eco_slew_buf_9691529567).
+   [INFO FLW-0983] ECO: 14 slow nets split at their midpoint, 3 of them over a macro.
+   [INFO FLW-0991] ECO: split buffers up to 214.4 um from their net's midpoint (eco_slew_buf_9717729762).
+   [INFO FLW-0992] ECO: 83 split buffers, the farthest 214.4 um from its net's midpoint (eco_slew_buf_9717729762).
+
+The buffer at 214.4 um shows what an offset costs. The first split placed
+``eco_slew_buf_9692029572`` at the right edge of ``u_alpha_ram`` (x = 2186
+um), while its load ``wire27261`` lies at the left edge (x = 1753 um). The
+first extracted round found the net still slow and split it again, and its
+midpoint again lay over the macro, so the new buffer went to the left edge.
+
+Table 6 compares X4 with R11's own stage. R11 logged no split-buffer
+offsets, and its figures are those of the split step run alone and, for the
+whole stage, of X4, whose database equals R11's.
+
+.. table:: Table 6. Run X4 against R11's ECO stage
+
+   ==========================================  ==============  ==============
+   figure                                      R11             X4
+   ==========================================  ==============  ==============
+   split buffers, first split / whole stage    69 / 83         69 / 83
+   largest offset, first split (um)            212.3           212.3
+   largest offset, whole stage (um)            214.4           214.4
+   setup WNS at ss (ns)                        +0.028          +0.028
+   setup WNS at ff (ns)                        +2.262          +2.262
+   hold WNS at ss (ns)                         +0.469          +0.469
+   hold WNS at ff (ns)                         +0.150          +0.150
+   slew violators at ss                        0               0
+   clock pins over 0.20 ns at ss               0               0
+   ``core_clk`` spread at ss (ns)              0.695           0.695
+   nets over the antenna ratio                 0               0
+   router markers (3 in each of 6 routes)      18              18
+   stray congestion reports in the checkout    1               2
+   run time (s)                                3,035 at 8      5,300 at 3
+   ==========================================  ==============  ==============
+
+X4's stage report was not written. The script was edited to name the start
+routes while X4 ran, and the session stopped with a Tcl error in the report
+table (``key "ns)"" not known in dictionary``) after the line FLW-0992, once
+``5_2_route.odb`` and the figures after were written. The figures above are
+from its log, and fill did not run. The report section of the final script
+was run alone with X4's figures, and it printed the table with the rows
+``Split buffers`` (83) and ``Split-buffer offset, largest (um)`` (214.4).
+
+The final script, with the start routes named, was not run as a full stage.
+The change to ``flow/grt_post.tcl`` was not run either, and it changes the
+inputs of the global-route stage, so the next flow run repeats global route
+and every stage after it. The routes that ``repair_antennas`` makes inside
+that session may also write through a stale name, which was not checked. The
+split buffers whose midpoint lies over a macro still sit at the nearest
+edge, which can be the side away from their loads, and finish, GDS and
+sign-off were not run on X4.
