@@ -19,6 +19,28 @@ lassign [$met4_grid getGridPatternX 0] column_origin column_count column_step
 set column_step [expr {$column_step / 2}]
 
 # ------------------------------------------------------------------------------
+# Clock rule at the macro pins
+# ------------------------------------------------------------------------------
+
+# Nets at the pins of a turned macro are routed on the default rule, because
+# the clock tree's rule asks 0.60 um on met3 and the via3 at a side pin stub
+# leaves the wire end 0.34 to 0.44 um from the macro's met3 ring. Each such
+# net runs a few um from the buffer beside the pin.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [$inst getOrient] ni {R90 R270 MXR90 MYR90}} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+      utl::info FLW 937 [format "Net %s at %s/%s routed without its rule %s." [$net getName] \
+        [$inst getName] [[$iterm getMTerm] getName] [[$net getNonDefaultRule] getName]]
+      $net setNonDefaultRule NULL
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Obstructions along each side pin edge
 # ------------------------------------------------------------------------------
 

@@ -59,6 +59,8 @@ typical-only SRAM views. Cells are standard cells without the macros.
    E2    a5933dd  one-macro route     n/a        n/a         n/a       n/a         136/10  n/a          n/a      macro_edges.rst
    E3    bd4c8ed  one-macro route     n/a        n/a         n/a       n/a         0       n/a          n/a      macro_edges.rst
    E3    bd4c8ed  R6 detailed route   n/a        n/a         n/a       n/a         1       n/a          n/a      macro_edges.rst
+   E4    bc18383  one-macro route     n/a        n/a         n/a       n/a         3/0     n/a          n/a      macro_edges.rst
+   E4    bc18383  R11 ECO, reroute    n/a        n/a         n/a       n/a         3/0     n/a          n/a      macro_edges.rst
    X1    8c6eb57  ECO on R6 route     +0.134     n/a         +0.129    n/a         206     n/a          n/a      eco.rst
    X2    a240e0a  ECO on R8 route     +0.002     n/a         +0.148    n/a         15      n/a          n/a      eco.rst
    X2    a240e0a  GDS, full sign-off  +0.002     0.00        +0.148    n/a         0       857,146      72,370   eco.rst
@@ -74,8 +76,11 @@ overflow is that of its one global route. The R8 rows of detailed route and
 ECO give the ECO stage's own extraction at ss and ff before and after it.
 E3 rows are the one-macro cases of both macro
 types with the edge obstructions, and R6's global route routed again with
-them. X1 is the ECO stage run on a copy of R6's routed database, with its
-own extraction (hold at ff, markers of the router's report). X2 is the
+them. E4 rows are the three 1 KB clock pin cases together, and an
+incremental route of R11's database after the ECO stage, before and after
+the clock rule is taken off the SRAM pin nets. X1 is the ECO stage run on
+a copy of R6's routed database, with its own extraction (hold at ff,
+markers of the router's report). X2 is the
 ECO of commit a240e0a run on a copy of R8's routed database, then taken to
 GDS and a full sign-off, which passed every check but record. R9 is a clean
 checkout of the same commit, whose databases up to the detailed route equal

@@ -207,3 +207,198 @@ in R6.
 - ``flow/pin_edges.tcl`` is not among the route stage inputs of the
   ``Makefile`` hash, so a change to it alone does not rerun the stage.
 - The test case was checked by the router's own rule check only.
+
+Run E4: SRAM clock pins on the clock tree's rule
+================================================
+
+1. Cause
+--------
+
+The detailed routes of runs R8 to R11 left three met3 spacing markers in
+the router's report, at ``clk0`` of ``u_bm_ram1`` and ``u_mf_ram1`` and at
+``clk1`` of ``u_bm_ram2``, and the ECO stage counts them again after each of
+its incremental routes (18 in R11). The detailed route of R11 reported them as
+follows, and its ECO report repeats the same three lines six times::
+
+   violation type: Metal Spacing
+     srcs: inst:u_bm_ram1/u_macro net:u_bm_ram1/clksram_net27619
+     bbox = (1186.7500, 965.1100) - (1187.1100, 965.4100) on Layer met3
+   violation type: Metal Spacing
+     srcs: inst:u_bm_ram2/u_macro net:u_bm_ram2/clksram_net27629
+     bbox = (1273.0500, 40.3100) - (1273.4900, 40.6100) on Layer met3
+   violation type: Metal Spacing
+     srcs: inst:u_mf_ram1/u_macro net:u_mf_ram1/clksram_net27651
+     bbox = (309.7300, 965.1100) - (310.0900, 965.4100) on Layer met3
+
+Each of these pins is a met4 stub on a side edge, and the router reaches it
+by a via3 inside the edge, 0.11 um deep at ``u_bm_ram1`` and ``u_mf_ram1``
+and 0.03 um at ``u_bm_ram2``, with a met3 wire leaving outward. The end of
+that wire lies 0.26 um (0.18 um) inside the edge, and the macro's met3 ring
+begins 0.62 um inside, which leaves a gap of 0.36 um (0.44 um). Each marker
+box is exactly this gap. The gap is above the 0.30 um met3 spacing of the
+technology LEF, but below the 0.60 um that the clock tree's rule
+``CTS_NDR_3`` asks on met3 (0.30 um wide, twice the spacing).
+
+Four of the 16 SRAM clock buffer paths are tapped at ``clknet_0_ram_clk``,
+the root net of the ram_clk tree, which carries ``CTS_NDR_3``. Every net of
+these four paths carries the rule as well, and no net of the other 12 does,
+so ``insert_buffer`` gives each new net the rule of the net it splits. The
+pin nets of the four paths are those of the three markers and ``clk0`` of
+``u_alpha_ram``. The 2 KB macro's ``clk0`` is a met3 stub on its top edge,
+which the router reaches on met3 with a tapered wire and no via, so it
+leaves no marker. The other 12 pin nets have no rule and are reached in the
+same way as the three, without a marker.
+
+The markers belong to the router alone. The sign-off routing check holds
+the technology LEF's rules and the drc deck the kit's, and both ask 0.30 um
+on met3, so neither finds them.
+
+2. Test case
+------------
+
+``scripts/macro_clock_case.tcl`` places one SRAM (the kit layer's run-time
+LEF) and the clock buffer of one of its clock pins at their coordinates in
+R11, in a die that starts at the origin as the block does, so that tracks,
+sites and rows lie as in the block. Every other side pin is joined to a
+buffer 10 to 60 um beyond its edge, as in run E2. The clock net gets a rule
+with the values of ``CTS_NDR_3`` unless ``CLOCK_NDR`` is 0, and
+``flow/pin_edges.tcl`` is sourced before routing. The global route has the
+flow's layers and adjustments, and the detailed route has 10 iterations at
+2 threads. The cases are listed in Table 4.
+
+.. table:: Table 4. Clock pin cases, as placed in R11
+
+   ===========  ======  ======  ====================  =====  ===========  ===================
+   case         macro   turn    macro at (um)         pin    buffer       buffer at (um)
+   ===========  ======  ======  ====================  =====  ===========  ===================
+   u_bm_ram1    1 KB    MYR90   789.87, 514.91        clk0   clkbuf_16    1190.48, 965.60 MX
+   u_bm_ram2    1 KB    MYR90   1272.87, 11.03        clk1   clkbuf_2     1264.08, 40.80 MX
+   u_mf_ram1    1 KB    R270    309.47, 514.91        clk0   clkbuf_2     300.38, 965.60 MX
+   u_alpha_ram  2 KB    MYR90   1764.43, 511.51       clk0   clkbuf_2     2139.46, 1204.96 MX
+   ===========  ======  ======  ====================  =====  ===========  ===================
+
+The block's database marks the SRAM clock pins CLOCK from synthesis on,
+while a master read from the LEF alone marks them SIGNAL, as in the test
+case of run E3. ``flow/pin_edges.tcl`` breaks its obstructions only around
+SIGNAL stubs, so in the block the strip runs across both clock stubs. The
+test case marks them CLOCK as well, and places 99 obstructions at a 1 KB
+macro and 104 at the 2 KB macro, which add up to the 797 of R11's log.
+
+With the flow of commit bc18383 and the rule on the clock net, the three
+1 KB cases each end with one marker, with the rule, layer and box of R11 to
+the last digit. Without the rule they end clean, and so does the 2 KB case
+either way. Without the obstructions of ``flow/pin_edges.tcl`` the three
+rule cases end with 52, 42 and 42 markers (94 of them on met4), as in run
+E3 at the other side pins, and the clock net then takes a met4 jog that
+shorts into or comes too near the macro's met4 obstruction instead. The
+obstructions, the buffer's position and the pin's track are therefore not
+the cause.
+
+3. Fix
+------
+
+``flow/pin_edges.tcl`` now takes the rule off every net at a pin of a turned
+macro before detailed routing, and names each such net in ``FLW-0937``. The
+net is a few um long, from the buffer beside the pin, so the rule gains
+nothing there, and the other nets of each buffer path keep it. In the block
+these are the three nets of the markers and the ``clk0`` net of
+``u_alpha_ram``. The ECO stage reads the router's database, in which the
+rule is already off, and keeps it off.
+
+Table 5 gives the router's markers at the end of each case with the flow of
+commit bc18383 and with the fix. Wire length (1,397, 1,363, 1,422 and
+1,333 um) and via count (432, 432, 432 and 431) are the same in every
+column. The fix with the rule gives the routes of the case without the rule,
+apart from two side pin nets of ``u_bm_ram1`` whose via3 sits 0.23 um
+farther out, and the obstructions are unchanged.
+
+.. table:: Table 5. Router markers of the clock pin cases, 10 iterations
+
+   ===========  =====  ===================  ===================  =============
+   case         pin    bc18383, with rule   fix, with rule       without rule
+   ===========  =====  ===================  ===================  =============
+   u_bm_ram1    clk0   1                    0                    0
+   u_bm_ram2    clk1   1                    0                    0
+   u_mf_ram1    clk0   1                    0                    0
+   u_alpha_ram  clk0   0                    0                    0
+   ===========  =====  ===================  ===================  =============
+
+The log of the fixed ``u_bm_ram1`` case reads::
+
+   [INFO FLW-0937] Net clock_net at u_macro/clk0 routed without its rule CTS_NDR_3.
+   [INFO FLW-0936] Macro u_macro: via3 column 0.41 um inside the west edge, met4 track added at x 789.980 um.
+   [INFO FLW-0935] 99 met4 obstructions at the SRAM side pin edges.
+
+4. Block
+--------
+
+The fix was checked on R11's database after the ECO stage (``5_2_route.odb``)
+by an incremental route at 2 threads, as the ECO stage routes: the new part
+of ``flow/pin_edges.tcl`` alone was sourced after ``global_route
+-start_incremental``, the wires of the four nets it named were destroyed, and
+``global_route -end_incremental`` and ``detailed_route`` with 10 iterations
+followed. The obstructions and track lines were those already in the
+database. The same route with nothing changed was run for comparison. Table 6
+gives both.
+
+.. table:: Table 6. Incremental route of R11's database after the ECO stage
+
+   ===================================  ===============  ===============
+   figure                               unchanged        fix
+   ===================================  ===============  ===============
+   nets rerouted                        0                4
+   violations, first iteration          171              149
+   router markers at the end            3                0
+   wire length (um)                     3,499,306        3,499,297
+   vias                                 589,168          589,166
+   ===================================  ===============  ===============
+
+The three markers of the unchanged route have the boxes of R11. The route
+with the fix ended with an empty report, and its log names the four nets::
+
+   [INFO FLW-0937] Net u_alpha_ram/clksram_net27606 at u_alpha_ram/u_macro/clk0 routed without its rule CTS_NDR_3.
+   [INFO FLW-0937] Net u_bm_ram1/clksram_net27619 at u_bm_ram1/u_macro/clk0 routed without its rule CTS_NDR_3.
+   [INFO FLW-0937] Net u_bm_ram2/clksram_net27629 at u_bm_ram2/u_macro/clk1 routed without its rule CTS_NDR_3.
+   [INFO FLW-0937] Net u_mf_ram1/clksram_net27651 at u_mf_ram1/u_macro/clk0 routed without its rule CTS_NDR_3.
+
+5. Commands
+-----------
+
+The cases run from a checkout after ``make kit``. The flow of commit bc18383
+is given to the script as a file of its own::
+
+   git show bc18383:flow/pin_edges.tcl > build/pin_edges_bc18383.tcl
+   for case in u_bm_ram1 u_bm_ram2 u_mf_ram1 u_alpha_ram; do
+     CLOCK_CASE=$case CLOCK_TAG=${case}_before CLOCK_EDGES=build/pin_edges_bc18383.tcl \
+       openroad -exit -no_init -threads 2 scripts/macro_clock_case.tcl
+     CLOCK_CASE=$case CLOCK_TAG=${case}_after \
+       openroad -exit -no_init -threads 2 scripts/macro_clock_case.tcl
+     CLOCK_CASE=$case CLOCK_TAG=${case}_plain CLOCK_NDR=0 \
+       openroad -exit -no_init -threads 2 scripts/macro_clock_case.tcl
+   done
+   grep -c "violation type" build/clock_case/*/drc.rpt
+
+``CLOCK_GUARD=0`` leaves out ``flow/pin_edges.tcl``. Each case takes about
+10 s.
+
+6. Not done
+-----------
+
+- The flow was not run from the detailed route on with the fix, so fill, the
+  final report, GDS and sign-off are unchecked, and so are timing and
+  extraction of the four nets on the default rule.
+- The block check was an incremental route of four nets, not the stage's
+  full detailed route, and ran its own short script rather than the flow.
+- In the block, the obstructions of ``flow/pin_edges.tcl`` run across the
+  clock stubs (section 2), unlike in the test case of run E3. This was left
+  as it is, and its effect was not measured.
+- The clock tree procedures still give the root net's rule to every buffer
+  path tapped there. Changing that would change the clock tree stage and all
+  that follows it.
+- The RC fit of ``scripts/rc_sta.tcl`` counts a clock net with a rule apart
+  from the others, and the four nets now count as plain clock nets.
+- The marker left in run E3, at ``clk1`` of ``u_bm_ram3``, spans the same
+  gap as the one at ``u_bm_ram2`` (1273.05 to 1273.49 um in x) and is likely
+  of the same kind. R6's database was not checked.
+- The test case has no power grid, and it was checked by the router's own
+  rule check only.
