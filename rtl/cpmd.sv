@@ -123,8 +123,9 @@ module cpmd #(
   logic        f_valid;
   logic        f_first;
   logic        f_par;
-  logic [3:0]  f_par_branch;
-  logic [3:0]  f_first_branch;
+  logic        f_load;
+  logic        f_load_par;
+  logic        f_load_first;
   logic        f_leave;
   logic        f_hidx;
   logic [5:0]  f_ring;
@@ -176,8 +177,9 @@ module cpmd #(
     .f_leave           (f_leave),
     .f_hidx            (f_hidx),
     .f_ring            (f_ring),
-    .f_par_branch      (f_par_branch),
-    .f_first_branch    (f_first_branch),
+    .f_load            (f_load),
+    .f_load_par        (f_load_par),
+    .f_load_first      (f_load_first),
     .tr_valid          (tr_valid),
     .tr_first          (tr_first),
     .tr_last           (tr_last),
@@ -313,8 +315,9 @@ module cpmd #(
     .f_leave         (f_leave),
     .f_hidx          (f_hidx),
     .f_ring          (f_ring),
-    .f_par_branch    (f_par_branch),
-    .f_first_branch  (f_first_branch),
+    .f_load          (f_load),
+    .f_load_par      (f_load_par),
+    .f_load_first    (f_load_first),
     .decision        (decision),
     .bm0             (bm0),
     .bm1             (bm1),

@@ -18,8 +18,9 @@ module cpmd_bmu (
   input  logic        f_leave,
   input  logic        f_hidx,
   input  logic [5:0]  f_ring,
-  input  logic [3:0]  f_par_branch,
-  input  logic [3:0]  f_first_branch,
+  input  logic        f_load,
+  input  logic        f_load_par,
+  input  logic        f_load_first,
 
   // decision of the forward unit, stage 5
   input  logic [1:0]  decision,
@@ -64,6 +65,17 @@ module cpmd_bmu (
       default: forward_state = 4'd5;
     endcase
   endfunction
+
+  // Synthesis turns the case above into a ROM and takes the registers that it feeds into the ROM's
+  // read port, where the branch copies below would merge into one. The decoders read this constant
+  // table instead.
+  function automatic logic [63:0] forward_table();
+    for (int position = 0; position < 16; position++) begin
+      forward_table[4*position +: 4] = forward_state(4'(position));
+    end
+  endfunction
+
+  localparam logic [63:0] FORWARD_TABLE = forward_table();
 
   function automatic logic signed [7:0] cosine(input logic [3:0] angle);
     case (angle)
@@ -120,10 +132,10 @@ module cpmd_bmu (
   // ---------------------------------------------------------------------------
   // Per-state survivor registers, two copies by slot parity
   // ---------------------------------------------------------------------------
-  // Packed, so that synthesis keeps them as registers and does not absorb the branch select copies
-  // into memory read ports
-  logic [1:0][15:0][11:0] rot_ref_i;
-  logic [1:0][15:0][11:0] rot_ref_q;
+  // Packed and indexed by {parity, state}, so that synthesis keeps them as registers and does not
+  // absorb the branch select copies into memory read ports
+  logic [31:0][11:0] rot_ref_i;
+  logic [31:0][11:0] rot_ref_q;
   logic signed [11:0] base_i    [2][16];
   logic signed [11:0] base_q    [2][16];
   logic        [3:0]  theta     [2][16];
@@ -135,27 +147,44 @@ module cpmd_bmu (
   // The state of the next position is decoded a cycle early, so the predecessor selects come from
   // a register instead of the slot counter.
   logic [3:0] state0;
-  logic [1:0] state0_branch [4];
+  logic [1:0] state0_branch [8];
+  logic       f_par_branch [8];
+  logic       f_first_branch [8];
   tag_t       tag0;
 
   (* keep *)
   always_ff @(posedge clk) begin
-    state0 <= forward_state(c - 4'd5);
+    state0 <= FORWARD_TABLE[4*4'(c - 4'd5) +: 4];
   end
 
-  // Each predecessor branch reads its own copy of the state
-  for (genvar x = 0; x < 4; x++) begin : g_branch
+  // Each predecessor branch and component reads its own copies of the state, parity and first
+  // flag, held beside its muxes. The parity and first flag load with f_par and f_first in the
+  // control unit. They are not reset, since this clock stops in reset; like the references, they
+  // are written before the first slot reads them.
+  for (genvar x = 0; x < 8; x++) begin : g_branch
     logic [3:0] next_state;
     logic [1:0] state;
+    logic       par;
+    logic       first;
 
-    assign next_state = forward_state(c - 4'd5);
+    assign next_state = FORWARD_TABLE[4*4'(c - 4'd5) +: 4];
 
     (* keep *)
     always_ff @(posedge clk) begin
       state <= next_state[1:0];
     end
 
-    assign state0_branch[x] = state;
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (f_load) begin
+        par   <= f_load_par;
+        first <= f_load_first;
+      end
+    end
+
+    assign state0_branch[x]  = state;
+    assign f_par_branch[x]   = par;
+    assign f_first_branch[x] = first;
   end
   assign tag0.valid = f_valid;
   assign tag0.first = f_first;
@@ -181,12 +210,15 @@ module cpmd_bmu (
 
   always_comb begin
     for (int x = 0; x < 4; x++) begin
-      if (f_first_branch[x]) begin
+      if (f_first_branch[2*x]) begin
         pred_rot_i[x] = '0;
+      end else begin
+        pred_rot_i[x] = rot_ref_i[{f_par_branch[2*x], state0_branch[2*x], x[1:0]}];
+      end
+      if (f_first_branch[2*x+1]) begin
         pred_rot_q[x] = '0;
       end else begin
-        pred_rot_i[x] = rot_ref_i[f_par_branch[x]][{state0_branch[x], x[1:0]}];
-        pred_rot_q[x] = rot_ref_q[f_par_branch[x]][{state0_branch[x], x[1:0]}];
+        pred_rot_q[x] = rot_ref_q[{f_par_branch[2*x+1], state0_branch[2*x+1], x[1:0]}];
       end
     end
   end
@@ -464,8 +496,8 @@ module cpmd_bmu (
       logic signed [20:0] sum_q;
       sum_i = ((21'(ref_ic_upper7) - 21'(ref_qs_upper7)) <<< 6) + 21'(ref_ic_lower7) - 21'(ref_qs_lower7) + 21'sd64;
       sum_q = ((21'(ref_is_upper7) + 21'(ref_qc_upper7)) <<< 6) + 21'(ref_is_lower7) + 21'(ref_qc_lower7) + 21'sd64;
-      rot_ref_i[~tag7.par][tag7.state] <= sum_i[18:7];
-      rot_ref_q[~tag7.par][tag7.state] <= sum_q[18:7];
+      rot_ref_i[{~tag7.par, tag7.state}] <= sum_i[18:7];
+      rot_ref_q[{~tag7.par, tag7.state}] <= sum_q[18:7];
     end
   end
 

@@ -38,8 +38,9 @@ module cpmd_ctrl (
   output logic        f_leave,
   output logic        f_hidx,
   output logic [5:0]  f_ring,
-  output logic [3:0]  f_par_branch,
-  output logic [3:0]  f_first_branch,
+  output logic        f_load,
+  output logic        f_load_par,
+  output logic        f_load_first,
 
   // training descriptor, stable from c = 12 to the next c = 11
   output logic        tr_valid,
@@ -282,21 +283,10 @@ module cpmd_ctrl (
     end
   end
 
-  // One copy of the parity and first flag for each predecessor branch of the BMU, whose selects
-  // would otherwise hang on one flop through a buffer tree across the band. The keep attribute
-  // stops synthesis from merging the copies.
-  for (genvar x = 0; x < 4; x++) begin : g_branch
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        f_par_branch[x]   <= 1'b0;
-        f_first_branch[x] <= 1'b0;
-      end else if (advance && c == 4'd5) begin
-        f_par_branch[x]   <= slot[0];
-        f_first_branch[x] <= slot_first;
-      end
-    end
-  end
+  // Load strobe and values of f_par and f_first, for the BMU's own copies of them
+  assign f_load       = advance && c == 4'd5;
+  assign f_load_par   = slot[0];
+  assign f_load_first = slot_first;
 
   // ---------------------------------------------------------------------------
   // Backward positions

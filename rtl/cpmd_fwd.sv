@@ -81,12 +81,23 @@ module cpmd_fwd (
     logic [3:0] state;
   } tag_t;
 
-  // Packed, so that synthesis keeps it as registers and does not absorb the branch select copies
-  // into memory read ports
-  logic [1:0][15:0][15:0] alpha;
+  // Synthesis turns the case above into a ROM and takes the registers that it feeds into the ROM's
+  // read port, where the branch copies below would merge into one. The decoder reads this constant
+  // table instead.
+  function automatic logic [63:0] forward_table();
+    for (int position = 0; position < 16; position++) begin
+      forward_table[4*position +: 4] = forward_state(4'(position));
+    end
+  endfunction
+
+  localparam logic [63:0] FORWARD_TABLE = forward_table();
+
+  // Packed and indexed by {parity, state}, so that synthesis keeps it as registers and does not
+  // absorb the branch select copies into memory read ports
+  logic [31:0][15:0] alpha;
 
   // ---------------------------------------------------------------------------
-  // Stages 0 and 1: tags only
+  // Stage 0: tags only
   // ---------------------------------------------------------------------------
   logic [3:0] position0;
   tag_t       tag0;
@@ -97,21 +108,20 @@ module cpmd_fwd (
   assign tag0.valid = f_valid;
   assign tag0.first = f_first;
   assign tag0.par   = f_par;
-  assign tag0.state = forward_state(position0);
+  assign tag0.state = FORWARD_TABLE[4*position0 +: 4];
 
   always_ff @(posedge clk) begin
     tag1 <= tag0;
   end
 
-  (* keep *)
   always_ff @(posedge clk) begin
     tag2 <= tag1;
   end
 
   // Each predecessor branch reads its own copy of the select
-  logic       first2_branch [4];
-  logic       par2_branch   [4];
-  logic [1:0] state2_branch [4];
+  logic       first1_branch [4];
+  logic       par1_branch   [4];
+  logic [1:0] state1_branch [4];
 
   for (genvar x = 0; x < 4; x++) begin : g_branch
     logic       first;
@@ -120,36 +130,42 @@ module cpmd_fwd (
 
     (* keep *)
     always_ff @(posedge clk) begin
-      first <= tag1.first;
-      par   <= tag1.par;
-      state <= tag1.state[1:0];
+      first <= tag0.first;
+      par   <= tag0.par;
+      state <= tag0.state[1:0];
     end
 
-    assign first2_branch[x] = first;
-    assign par2_branch[x]   = par;
-    assign state2_branch[x] = state;
+    assign first1_branch[x] = first;
+    assign par1_branch[x]   = par;
+    assign state1_branch[x] = state;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 1: predecessor read
+  // ---------------------------------------------------------------------------
+  // The predecessors' alpha is read a stage ahead of the add, which the loop bound allows: a
+  // predecessor's alpha is written in stage 4 at least eight cycles before its successor's stage 2.
+  logic [15:0] pred_alpha2 [4];
+
+  always_ff @(posedge clk) begin
+    for (int x = 0; x < 4; x++) begin
+      if (first1_branch[x]) begin
+        pred_alpha2[x] <= '0;
+      end else begin
+        pred_alpha2[x] <= alpha[{par1_branch[x], state1_branch[x], x[1:0]}];
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
   // Stage 2: add
   // ---------------------------------------------------------------------------
   logic signed [9:0] metric2 [4];
-  logic [15:0]       pred_alpha2 [4];
 
   assign metric2[0] = bm0;
   assign metric2[1] = bm1;
   assign metric2[2] = bm2;
   assign metric2[3] = bm3;
-
-  always_comb begin
-    for (int x = 0; x < 4; x++) begin
-      if (first2_branch[x]) begin
-        pred_alpha2[x] = '0;
-      end else begin
-        pred_alpha2[x] = alpha[par2_branch[x]][{state2_branch[x], x[1:0]}];
-      end
-    end
-  end
 
   tag_t        tag3;
   logic [15:0] candidate3 [4];
@@ -200,7 +216,7 @@ module cpmd_fwd (
   always_ff @(posedge clk) begin
     decision <= pick_upper ? {1'b1, pick3_4} : {1'b0, pick1_4};
     if (tag4.valid) begin
-      alpha[~tag4.par][tag4.state] <= pick_upper ? best23_4 : best01_4;
+      alpha[{~tag4.par, tag4.state}] <= pick_upper ? best23_4 : best01_4;
     end
   end
 
@@ -209,11 +225,12 @@ module cpmd_fwd (
   // ---------------------------------------------------------------------------
   // Rows group the outgoing branches of four states in backward order, while the metrics arrive by
   // incoming branch in forward order, so a whole symbol is staged before its four rows are written.
-  logic [1:0][15:0][3:0][9:0] stage;
+  // Packed and indexed by {parity, state, branch}
+  logic [127:0][9:0] stage;
 
   always_ff @(posedge clk) begin
     for (int x = 0; x < 4; x++) begin
-      stage[tag2.par][{tag2.state[1:0], x[1:0]}][tag2.state[3:2]] <= metric2[x];
+      stage[{tag2.par, tag2.state[1:0], x[1:0], tag2.state[3:2]}] <= metric2[x];
     end
   end
 
@@ -231,7 +248,7 @@ module cpmd_fwd (
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       for (int a = 0; a < 4; a++) begin
-        bm_wdata[10*(4*j+a) +: 10] = stage[~f_par][backward_state({row_select, j[1:0]})][a];
+        bm_wdata[10*(4*j+a) +: 10] = stage[{~f_par, backward_state({row_select, j[1:0]}), 2'(a)}];
       end
     end
   end
@@ -249,7 +266,36 @@ module cpmd_fwd (
     if (f_first) begin
       alpha_wdata = '0;
     end else begin
-      alpha_wdata = {alpha[f_par][backward_state({word, 1'b1})], alpha[f_par][backward_state({word, 1'b0})]};
+      alpha_wdata = {alpha[{f_par, backward_state({word, 1'b1})}], alpha[{f_par, backward_state({word, 1'b0})}]};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Alpha loop check
+  // ---------------------------------------------------------------------------
+  // Each predecessor's alpha must come from the slot just before the reader's.
+  logic [3:0] ring1;
+  logic [3:0] ring2;
+  logic [3:0] ring3;
+  logic [3:0] ring4;
+  logic [3:0] alpha_slot [2][16];
+
+  always_ff @(posedge clk) begin
+    ring1 <= f_ring[3:0];
+    ring2 <= ring1;
+    ring3 <= ring2;
+    ring4 <= ring3;
+    if (tag4.valid) begin
+      alpha_slot[~tag4.par][tag4.state] <= ring4 + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag1.valid && !tag1.first) begin
+      for (int x = 0; x < 4; x++) begin
+        assert (alpha_slot[tag1.par][{tag1.state[1:0], x[1:0]}] == ring1)
+          else $error("alpha loop: alpha of state %0d read before it was written", {tag1.state[1:0], x[1:0]});
+      end
     end
   end
 
