@@ -77,6 +77,29 @@ module cpmd_bmu (
 
   localparam logic [63:0] FORWARD_TABLE = forward_table();
 
+  // z * multiplicand with z in radix-4 Booth digits. z arrives early and the multiplicand late, so
+  // the multiplicand passes one select before the adder tree. A negative row is the complement of
+  // its magnitude, and its +1 is a term of its own.
+  function automatic logic signed [14:0] booth_multiply(input logic signed [7:0] z,
+                                                         input logic signed [6:0] multiplicand);
+    logic [8:0]         bits;
+    logic signed [14:0] magnitude;
+    logic               negative;
+
+    bits           = {z, 1'b0};
+    booth_multiply = '0;
+    for (int j = 0; j < 4; j++) begin
+      case (bits[2*j +: 3])
+        3'b001, 3'b010, 3'b101, 3'b110: magnitude = 15'(multiplicand);
+        3'b011, 3'b100:                 magnitude = 15'(multiplicand) <<< 1;
+        default:                        magnitude = '0;
+      endcase
+      negative       = bits[2*j+2] && (bits[2*j +: 3] != 3'b111);
+      booth_multiply = booth_multiply + ((negative ? ~magnitude : magnitude) <<< (2*j))
+                     + (15'(negative) << (2*j));
+    end
+  endfunction
+
   function automatic logic signed [7:0] cosine(input logic [3:0] angle);
     case (angle)
       4'd0:    cosine = 8'sd127;
@@ -147,9 +170,9 @@ module cpmd_bmu (
   // The state of the next position is decoded a cycle early, so the predecessor selects come from
   // a register instead of the slot counter.
   logic [3:0] state0;
-  logic [1:0] state0_branch [8];
-  logic       f_par_branch [8];
-  logic       f_first_branch [8];
+  logic [1:0] state0_branch [16];
+  logic       f_par_branch [16];
+  logic       f_first_branch [16];
   tag_t       tag0;
 
   (* keep *)
@@ -157,11 +180,11 @@ module cpmd_bmu (
     state0 <= FORWARD_TABLE[4*4'(c - 4'd5) +: 4];
   end
 
-  // Each predecessor branch and component reads its own copies of the state, parity and first
-  // flag, held beside its muxes. The parity and first flag load with f_par and f_first in the
-  // control unit. They are not reset, since this clock stops in reset; like the references, they
-  // are written before the first slot reads them.
-  for (genvar x = 0; x < 8; x++) begin : g_branch
+  // Each half of each predecessor's reference (branch, component, upper and lower six bits) is read
+  // through its own copies of the state, parity and first flag, held beside its muxes. The parity
+  // and first flag load with f_par and f_first in the control unit. They are not reset, since this
+  // clock stops in reset; like the references, they are written before the first slot reads them.
+  for (genvar x = 0; x < 16; x++) begin : g_branch
     logic [3:0] next_state;
     logic [1:0] state;
     logic       par;
@@ -198,6 +221,10 @@ module cpmd_bmu (
   logic signed [7:0]  z_q0 [4];
   logic signed [11:0] pred_rot_i [4];
   logic signed [11:0] pred_rot_q [4];
+  logic signed [7:0]  upper_z_i0 [4];
+  logic signed [7:0]  lower_z_i0 [4];
+  logic signed [7:0]  upper_z_q0 [4];
+  logic signed [7:0]  lower_z_q0 [4];
 
   assign z_i0[0] = z0[7:0];
   assign z_q0[0] = z0[15:8];
@@ -208,19 +235,25 @@ module cpmd_bmu (
   assign z_i0[3] = z3[7:0];
   assign z_q0[3] = z3[15:8];
 
-  always_comb begin
-    for (int x = 0; x < 4; x++) begin
-      if (f_first_branch[2*x]) begin
-        pred_rot_i[x] = '0;
-      end else begin
-        pred_rot_i[x] = rot_ref_i[{f_par_branch[2*x], state0_branch[2*x], x[1:0]}];
-      end
-      if (f_first_branch[2*x+1]) begin
-        pred_rot_q[x] = '0;
-      end else begin
-        pred_rot_q[x] = rot_ref_q[{f_par_branch[2*x+1], state0_branch[2*x+1], x[1:0]}];
-      end
-    end
+  for (genvar x = 0; x < 4; x++) begin : g_predecessor
+    logic [11:0] upper_word_i;
+    logic [11:0] lower_word_i;
+    logic [11:0] upper_word_q;
+    logic [11:0] lower_word_q;
+
+    assign upper_word_i = rot_ref_i[{f_par_branch[4*x], state0_branch[4*x], 2'(x)}];
+    assign lower_word_i = rot_ref_i[{f_par_branch[4*x+1], state0_branch[4*x+1], 2'(x)}];
+    assign upper_word_q = rot_ref_q[{f_par_branch[4*x+2], state0_branch[4*x+2], 2'(x)}];
+    assign lower_word_q = rot_ref_q[{f_par_branch[4*x+3], state0_branch[4*x+3], 2'(x)}];
+
+    assign pred_rot_i[x] = {upper_word_i[11:6], lower_word_i[5:0]};
+    assign pred_rot_q[x] = {upper_word_q[11:6], lower_word_q[5:0]};
+
+    // A first slot has zero references, so its products are cleared through the early operand
+    assign upper_z_i0[x] = f_first_branch[4*x] ? 8'sd0 : z_i0[x];
+    assign lower_z_i0[x] = f_first_branch[4*x+1] ? 8'sd0 : z_i0[x];
+    assign upper_z_q0[x] = f_first_branch[4*x+2] ? 8'sd0 : z_q0[x];
+    assign lower_z_q0[x] = f_first_branch[4*x+3] ? 8'sd0 : z_q0[x];
   end
 
   // Each product is formed in two halves of the reference word and summed in the next stage.
@@ -237,10 +270,10 @@ module cpmd_bmu (
     for (int x = 0; x < 4; x++) begin
       z_i1[x]     <= z_i0[x];
       z_q1[x]     <= z_q0[x];
-      upper_i1[x] <= z_i0[x] * $signed(pred_rot_i[x][11:6]);
-      upper_q1[x] <= z_q0[x] * $signed(pred_rot_q[x][11:6]);
-      lower_i1[x] <= z_i0[x] * $signed({1'b0, pred_rot_i[x][5:0]});
-      lower_q1[x] <= z_q0[x] * $signed({1'b0, pred_rot_q[x][5:0]});
+      upper_i1[x] <= 14'(booth_multiply(upper_z_i0[x], 7'($signed(pred_rot_i[x][11:6]))));
+      upper_q1[x] <= 14'(booth_multiply(upper_z_q0[x], 7'($signed(pred_rot_q[x][11:6]))));
+      lower_i1[x] <= booth_multiply(lower_z_i0[x], $signed({1'b0, pred_rot_i[x][5:0]}));
+      lower_q1[x] <= booth_multiply(lower_z_q0[x], $signed({1'b0, pred_rot_q[x][5:0]}));
     end
   end
 

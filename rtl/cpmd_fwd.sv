@@ -167,13 +167,47 @@ module cpmd_fwd (
   assign metric2[2] = bm2;
   assign metric2[3] = bm3;
 
+  // Each sum is a Kogge-Stone adder with its second prefix level on kept nets. Synthesis would
+  // otherwise rebuild it as a chain of up to eight full-adder carries, 9.2 ns at ss.
+  logic [15:0] sum2 [4];
+
+  for (genvar x = 0; x < 4; x++) begin : g_add
+    logic [15:0] augend;
+    logic [15:0] addend;
+    logic [15:0] carry [5];
+    logic [15:0] propagate [5];
+    (* keep *) logic [15:0] level2;
+
+    assign augend       = pred_alpha2[x];
+    assign addend       = 16'(metric2[x]);
+    assign carry[0]     = augend & addend;
+    assign propagate[0] = augend ^ addend;
+
+    for (genvar l = 1; l <= 4; l++) begin : g_level
+      localparam int SPAN = 1 << (l - 1);
+      logic [15:0] merged;
+
+      assign merged       = carry[l-1] | (propagate[l-1] & (carry[l-1] << SPAN));
+      assign propagate[l] = propagate[l-1] & ((propagate[l-1] << SPAN) | 16'((1 << SPAN) - 1));
+
+      if (l == 2) begin : g_kept
+        assign level2   = merged;
+        assign carry[l] = level2;
+      end else begin : g_free
+        assign carry[l] = merged;
+      end
+    end
+
+    assign sum2[x] = propagate[0] ^ (carry[4] << 1);
+  end
+
   tag_t        tag3;
   logic [15:0] candidate3 [4];
 
   always_ff @(posedge clk) begin
     tag3 <= tag2;
     for (int x = 0; x < 4; x++) begin
-      candidate3[x] <= pred_alpha2[x] + 16'(metric2[x]);
+      candidate3[x] <= sum2[x];
     end
   end
 
