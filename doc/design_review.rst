@@ -217,6 +217,73 @@ left open.
      - Synthesis records, and the CAPS register read in registers. Synthesis record, and CAPS read back in registers (commit 33d7e70). Run R11: bench_lanes = 8 in the sign-off record.
      - closed
 
+Release 1.1 findings
+====================
+
+The plan of release 1.1 (area recovery with the kit's adder cells and spare
+cells for metal-only ECOs) was reviewed the same way. Its findings keep the
+numbers that the review gave them, DR-10 to DR-13, and Table 2 prefixes them
+with 1.1 to keep them apart from the rows of Table 1. Runs S3, P5, S10, P15
+and G2 are in runs/synthesis.rst and runs/placement.rst, and SP4 in
+runs/spares.rst.
+
+.. list-table:: Table 2. Findings of the release 1.1 review
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+     - State
+   * - 1.1-DR-10
+     - The area targets rested on the adder-map count of the first RTL
+       (42,590 cells), while the frozen RTL of release 1.0 was never
+       synthesized with the map.
+     - medium
+     - The adder-map synthesis and placement of the frozen RTL are the
+       baseline, taken first, and the cell target is at most 46,000.
+     - Baseline S3 (44,665 cells, 569,480 um2) and its placement P5 (-3.33
+       ns, 712 failing endpoints by unit and cause), with the chains to
+       restructure named from its paths. The freeze netlist S10 has 46,054
+       cells and 579,239 um2, over both targets (signoff/pending,
+       area_targets).
+     - closed
+   * - 1.1-DR-11
+     - A spare scan flop with a tied clock stops the constraint check, the
+       stitching and the clock measurement, and one added after stitching
+       fails scan coverage and the shift simulation.
+     - high
+     - Spare flops are created after global placement and before stitching,
+       clocked by core_clk, D tied, scan enable on scan_en, and stitched.
+     - Scan shift simulation over every chain and the floorplan's scan
+       checks on the placed database of P15, spares included.
+     - closed
+   * - 1.1-DR-12
+     - Spreading 1% spares evenly puts about 150 cells into the macro
+       channels and adds distant clock sinks to a core_clk spread already
+       at 0.695 of 0.8 ns.
+     - high
+     - Spare groups in the logic band and the west strip, with a group at
+       each channel mouth and none inside the channels.
+     - Floorplan channel-contents and spare checks on P15 pass, and the
+       check fails on a copy with one spare moved into a channel. The
+       core_clk spread at every corner needs a clock tree and extraction:
+       on the release 1.0 netlist with spares (SP4) the clock-tree estimate
+       rose from 0.480 to 0.612 ns.
+     - open, spread to be measured at closure
+   * - 1.1-DR-13
+     - Once the locked die-area goal moves to release 1.1's outline,
+       release 1.0's configuration can no longer pass against the lock.
+     - medium
+     - Not changed. The limits follow the current release, and release 1.0
+       is rebuilt from its commit with the copy of the limits it carries.
+     - README instructions to rebuild release 1.0. The run record of
+       release 1.1 against the moved goal follows at closure; until the goal
+       moves, signoff/pending holds the new die area.
+     - open until the goal moves
+
 Checked without a fault
 =======================
 
