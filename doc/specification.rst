@@ -720,23 +720,30 @@ as a goal.
 
 .. table:: Table 12. Outline at RTL freeze
 
-   ==========================  ======================
-   Figure                      Value
-   ==========================  ======================
-   die width                   2,269.64 um
-   die height                  1,621.12 um
-   die area                    3,679,359 um²
-   core width                  2,249.40 um
-   core height                 1,599.36 um
-   core area                   3,597,600 um²
-   open to standard cells      1,468,992 um²
-   starting utilization        46.5%
-   macros over the core        45%
-   ==========================  ======================
+   ==========================  ======================  ======================
+   Figure                      Release 1.0             Release 1.1
+   ==========================  ======================  ======================
+   die width                   2,269.64 um             2,254.46 um
+   die height                  1,621.12 um             1,610.24 um
+   die area                    3,679,359 um²           3,630,222 um²
+   core width                  2,249.40 um             2,234.22 um
+   core height                 1,599.36 um             1,588.48 um
+   core area                   3,597,600 um²           3,549,014 um²
+   open to standard cells      1,468,992 um²           1,422,621 um²
+   starting utilization        46.5%                   45.7%
+   spare cells                 none                    6,464 um²
+   macros over the core        45%                     45.6%
+   ==========================  ======================  ======================
 
 The flow sets the channels from nominal widths and prints 46.0%. Once the
 channels are aligned to the grid the open area is 1,468,992 um², which
 gives the 46.5% of the table (``scripts/measure.sh``).
+
+Release 1.1 derives its outline by the same rule from its own netlist,
+frozen at commit 16b61f5, with the spare cells counted in the cell area and
+the macro columns, turns and channel widths of release 1.0. Its column of
+Table 12 is read by ``scripts/measure.sh`` from the placed database of run
+P15.
 
 Macro arrangement
 -----------------

@@ -84,3 +84,80 @@ checks pass. At global placement, before resizing, the worst slack was
 
 These runs had no clock tree and no global route, so the margins, congestion
 and hold are judged in later runs.
+
+4. Release 1.1
+--------------
+
+Release 1.1 maps sums to the kit's full and half adders (runs/synthesis.rst,
+section Release 1.1). Each run below went through the release 1.0 flow to
+detailed placement at 8 threads unless the table says otherwise, with the
+outline derived from its own netlist. From P12 on, the flow also inserts the
+spare cells (runs/spares.rst). Failing endpoints are counted and sorted by
+scripts/path_causes.tcl on the placed database.
+
+.. table:: Table 2. Placement runs of release 1.1 (detailed placement, reg to reg)
+
+   ====  ============  ==================================================  ========  ========  ======  =======
+   run   commit        RTL and synthesis                                   WNS (ns)  TNS (ns)  failing cells
+   ====  ============  ==================================================  ========  ========  ======  =======
+   P5    bc18383 (v)   frozen RTL, adder map (baseline)                    -3.33     -801      712     50,052
+   P6    1795905 (v)   BMU without the pre-mapping ABC pass                -1.52     -122      186     49,651
+   P7    8dab7f7       also control and scaler; branch select copies       -1.01     -26.7     60      49,949
+   P8    8dab7f7 (v)   as P7, scaler with the pass, 4 threads              -1.11     -69.7     137     49,658
+   P9    8dab7f7 (v)   copies declared in their generate blocks, 6 thr.    -0.96     -29.7     70      49,922
+   P10   aedf91e       arrays packed, forward BM staging packed            -0.91     -34.1     71      49,061
+   P11   aedf91e (v)   state copies decoded from a constant table          -1.30     -22.1     59      49,018
+   P12   e6ae234 (v)   alpha read a stage ahead; spare cells               -1.09     -18.5     52      50,296
+   P13   e6ae234       BMU holds its own copies (8), arrays 2-D packed     -0.69     -8.14     30      50,796
+   P14   e6ae234 (v)   BMU copies by half word, Kogge-Stone ACS sums       -0.73     -7.46     26      50,956
+   P15   16b61f5       stage-0 products with z in Booth digits (freeze)    0.00      0.00      0       51,463
+   ====  ============  ==================================================  ========  ========  ======  =======
+
+Commits marked (v) ran with a variant of the named commit: P5, P6 and P8
+change only the synthesis settings, P9, P11 and P12 carry the RTL change of
+their row before it was committed, and P14 carries the forward unit's adders
+and the BMU's copies that were committed with P15. The cells column counts standard cells
+after global placement, without taps and fill.
+
+P5. The worst paths start at u_ctrl/f_ring[0], which synthesis merges with
+f_par, and reach the BMU's 96 predecessor muxes through 1.9 to 2.3 ns of
+buffers before the stage-0 product, whose last adder is a ripple of up to
+nine full-adder carries. The cause of the ripples is the pre-mapping ABC
+pass (runs/synthesis.rst, Table 5).
+
+P6 to P9. With the BMU, control and scaler mapped without that pass, the
+BMU's misses are its stage-0 products behind the predecessor selects, and
+the forward unit's are its ACS sums behind the alpha mux. Copies of f_par
+and f_first for each predecessor branch (P7) did not reach the netlist in
+the BMU and forward unit: synthesis took them into the read ports of the
+memories that it inferred for rot_ref_i/q and alpha and merged the
+registers that memory mapping made. Packed arrays keep them (P10).
+
+P11 and P12. The state copies were still merged, through the ROM that
+synthesis makes of the forward_state case function, so the decoders read a
+constant table. The forward unit's sums then failed by 1.20 ns, a 16-bit
+sum mapped as up to eight full-adder carries after the 8:1 alpha mux. The
+alpha mux moved into stage 1 (P12), which passed the forward unit but left
+the BMU at -1.0 ns, with its copies in the control strip.
+
+P13 to P15. The BMU loads its own copies beside its muxes. In P13 the
+forward unit's sum, now fed by two registers, still missed by 0.64 ns as a
+ripple of eight carries (9.2 ns), and the BMU's stage-0 selects by 0.59 ns.
+P14 writes the four ACS sums as Kogge-Stone adders with a kept prefix level
+and splits the BMU's copies by half word, which passes the forward unit but
+leaves the BMU at -0.65 ns in the stage-0 products themselves (5.7 ns of
+adder cells after the 1.7 ns mux). P15 takes z, which arrives early, in
+radix-4 Booth digits, so that the late reference passes one select before
+an adder tree of four rows, and clears a first slot's products through z.
+P15 has no failing endpoint after detailed placement, at the cost of 1,250
+cells and 3,000 um2 at synthesis (runs/synthesis.rst, section 4)::
+
+   report_wns
+   wns max 0.00
+   report_tns
+   tns max 0.00
+
+The same database passes the floorplan check (51 checks, the spare checks
+included), the scan shift simulation (8 chains of 1,404 to 1,405 flops,
+11,239 scan flops) and the early sign-off (placement, constrained,
+exceptions and sdc).
