@@ -224,7 +224,7 @@ The plan of release 1.1 (area recovery with the kit's adder cells and spare
 cells for metal-only ECOs) was reviewed the same way. Its findings keep the
 numbers that the review gave them, DR-10 to DR-13, and Table 2 prefixes them
 with 1.1 to keep them apart from the rows of Table 1. Runs S3, P5, S10, P15
-and G2 are in runs/synthesis.rst and runs/placement.rst, and SP4 in
+and G2 are in runs/synthesis.rst, runs/placement.rst and runs/first_grt.rst, and SP4 in
 runs/spares.rst.
 
 .. list-table:: Table 2. Findings of the release 1.1 review
@@ -268,10 +268,10 @@ runs/spares.rst.
      - Spare groups in the logic band and the west strip, with a group at
        each channel mouth and none inside the channels.
      - Floorplan channel-contents and spare checks on P15 pass, and the
-       check fails on a copy with one spare moved into a channel. The
-       core_clk spread at every corner needs a clock tree and extraction:
-       on the release 1.0 netlist with spares (SP4) the clock-tree estimate
-       rose from 0.480 to 0.612 ns.
+       check fails on a copy with one spare moved into a channel (run
+       SP4). The core_clk spread at every corner needs a clock tree and
+       extraction: on the release 1.0 netlist with spares (SP4) the
+       clock-tree estimate rose from 0.480 to 0.612 ns.
      - open, spread to be measured at closure
    * - 1.1-DR-13
      - Once the locked die-area goal moves to release 1.1's outline,

@@ -65,7 +65,39 @@ typical-only SRAM views. Cells are standard cells without the macros.
    X2    a240e0a  ECO on R8 route     +0.002     n/a         +0.148    n/a         15      n/a          n/a      eco.rst
    X2    a240e0a  GDS, full sign-off  +0.002     0.00        +0.148    n/a         0       857,146      72,370   eco.rst
    X3    e219a12  ECO on R9 route     +0.028     n/a         +0.150    n/a         18      n/a          n/a      eco.rst
+   X4    e219a12  ECO on R11 route    +0.028     n/a         +0.150    n/a         18      n/a          n/a      eco.rst
+   SP4   bc18383  place, spares       -0.29      -33.5       n/a       n/a         n/a     n/a          n/a      spares.rst
+   S3    bc18383  synthesis           n/a        n/a         n/a       n/a         n/a     569,480      44,665   synthesis.rst
+   P5    bc18383  detailed placement  -3.33      -801        n/a       n/a         n/a     712,049      50,052   placement.rst
+   S4    bc18383  synthesis           n/a        n/a         n/a       n/a         n/a     597,173      47,947   synthesis.rst
+   S5    1795905  synthesis           n/a        n/a         n/a       n/a         n/a     574,535      44,391   synthesis.rst
+   P6    1795905  detailed placement  -1.52      -122        n/a       n/a         n/a     712,980      49,651   placement.rst
+   S6    8dab7f7  synthesis           n/a        n/a         n/a       n/a         n/a     577,697      45,064   synthesis.rst
+   P7    8dab7f7  detailed placement  -1.01      -26.7       n/a       n/a         n/a     714,071      49,949   placement.rst
+   P8    8dab7f7  detailed placement  -1.11      -69.7       n/a       n/a         n/a     711,221      49,658   placement.rst
+   P9    8dab7f7  detailed placement  -0.96      -29.7       n/a       n/a         n/a     716,445      49,922   placement.rst
+   S7    aedf91e  synthesis           n/a        n/a         n/a       n/a         n/a     572,313      43,963   synthesis.rst
+   P10   aedf91e  detailed placement  -0.91      -34.1       n/a       n/a         n/a     709,243      49,061   placement.rst
+   P11   aedf91e  detailed placement  -1.30      -22.1       n/a       n/a         n/a     709,509      49,018   placement.rst
+   P12   e6ae234  detailed placement  -1.09      -18.5       n/a       n/a         n/a     n/a          50,296   placement.rst
+   S8    e6ae234  synthesis           n/a        n/a         n/a       n/a         n/a     575,484      44,729   synthesis.rst
+   P13   e6ae234  detailed placement  -0.69      -8.14       n/a       n/a         n/a     n/a          50,796   placement.rst
+   S9    e6ae234  synthesis           n/a        n/a         n/a       n/a         n/a     576,174      44,801   synthesis.rst
+   P14   e6ae234  detailed placement  -0.73      -7.46       n/a       n/a         n/a     n/a          50,956   placement.rst
+   S10   16b61f5  synthesis           n/a        n/a         n/a       n/a         n/a     579,239      46,054   synthesis.rst
+   P15   16b61f5  detailed placement  0.00       0.00        n/a       n/a         n/a     723,251      51,463   placement.rst
+   G2    16b61f5  first global route  -0.67      -8.52       n/a       51 cells    n/a     723,251      51,463   first_grt.rst
    ====  =======  ==================  =========  ==========  ========  ==========  ======  ===========  =======  =========================
+
+Rows from X4 on belong to release 1.1. X4 is the ECO of the named commit with
+the report-name fix, run on a copy of R11's routed database. SP4 is the
+release 1.0 netlist placed with the spare cells. S3 to S10 and P5 to P15
+are synthesis and placement runs of release 1.1, and some ran with a
+variant of their commit (runs/synthesis.rst, Table 6, and
+runs/placement.rst, Table 2). Their cells are standard cells after global
+placement, their area the standard-cell area after global placement, and the
+synthesis rows give the synthesized figures. G2 is the global route of P15's
+placement alone, without a clock tree.
 
 Runs P1 to P3 and E1 were made from variant configurations that override
 only the synthesis settings of ``flow/config.mk``. The area of the placement

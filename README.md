@@ -54,13 +54,14 @@ margin-table, scan-shift and four-state scripts (runs/route_r11.rst). It gave
 SIGNOFF PASS with 28 checks passed, and its figures are recorded in
 runs/signoff.csv. `signoff run --release` on the same build, which applies
 the release bars and compares every figure with that record, gave SIGNOFF
-PASS with 29 checks passed. Commits after e219a12 add the run's records
-and documents only.
+PASS with 29 checks passed. Release 1.0 stays the block's hand-off until
+release 1.1 signs off. Commits after bc18383 are release 1.1 work (section
+Release 1.1).
 
 Every run from R6 on, R11 included, used the fitted RC values of the kit
 layer. Runs R9 and R10 signed off the flow before the second extracted ECO
 round, with setup at +0.0017 ns, and R10 repeated R9 database for database
-from a clean checkout. The RTL is frozen
+from a clean checkout. The RTL of release 1.0 is frozen
 at commit 3bfbd55. The outline that the plan's utilization rule gives from
 the frozen netlist is a die of 2,269.64 x 1,621.12 um (3,679,359 um2) with a
 core of 2,249.40 x 1,599.36 um (doc/specification.rst, Outline).
@@ -91,27 +92,81 @@ Open:
   signoff/pending holds the figures.
 - Setup passes by 27.6 ps at ss in mode func, inside the SDC's 0.375 ns
   uncertainty and 5% derates.
-- The router's own report after the ECO holds three met3 markers at the
-  clock pins of three 1 KB SRAMs, counted once per incremental route (18 in
-  R11). Sign-off's drc deck, on the GDS with the SRAMs' own layout, and its
-  routing check find none; the cause in the macro's abstract was not looked
-  into.
+- The router's own report after release 1.0's ECO holds three met3
+  markers at the clock pins of three 1 KB SRAMs, counted once per
+  incremental route (18 in R11); sign-off finds none. The cause is the
+  clock tree's spacing rule on those nets, and the flow now takes it off
+  the nets at turned SRAM pins (runs/macro_edges.rst, E4), checked on the
+  one-macro cases and a reroute of R11's database but not yet in a full run.
 - Mutant 90 of the sign-off draw (tr_last stuck at 1) survives every bench
-  test. By the schedule it changes no output (runs/mutants.rst); no proof
-  was run, and no port-level test can catch it.
-- The ECO's later incremental global routes are called without a
-  congestion report file, so OpenROAD writes that report into a file named
-  by a control character in the checkout's root after a full run (13 gcells
-  with one track of overflow in R10 and R11, resolved by the detailed
-  route).
-- The slow-net split buffers of the ECO can be legalized up to 214 um from
-  their net's midpoint.
-- The netlist has 57,957 cells at synthesis, 52% above the planned 38,000
-  (runs/synthesis.rst), and 72,373 placed cells with the buffers, diodes
-  and taps of the flow, under the ceiling of 76,000.
+  test, since no port-level test can catch it. `make prove-mutant90` proves
+  by k-induction that it changes no output of its unit (runs/mutants.rst,
+  section 3); the sign-off draw still counts it as a survivor.
+- The slow-net split buffers of the ECO lie up to 214 um from their net's
+  midpoint on R11's database, because those midpoints lie over SRAMs; the
+  ECO now reports the distance (runs/eco.rst, section 9). Placing them on
+  the macro side toward the loads is not done.
+- The netlist of release 1.0 has 57,957 cells at synthesis, 52% above the
+  planned 38,000 (runs/synthesis.rst), and 72,373 placed cells with the
+  buffers, diodes and taps of the flow, under the ceiling of 76,000.
 
 The sign-off command is the installed `signoff`; no item is open on its
 account, and signoff/pending has no row starting with 'tool:'.
+
+## Release 1.1
+
+Release 1.1 recovers standard-cell area by mapping sums to the kit's full
+and half adders, adds spare cells for metal-only ECOs, and derives the
+outline again from its netlist, with the function, ports, pin order,
+memories, clocks, modes and targets of release 1.0. Its RTL is frozen at
+commit 16b61f5. Closure and the release run are still to come, so the
+figures below are work in progress, each from the run named beside it
+(runs/README.rst).
+
+| figure | release 1.0 | release 1.1 target | release 1.1 now | source |
+|---|---|---|---|---|
+| cells at synthesis | 57,957 | at most 46,000 | 46,054, missed by 54 | S10, 16b61f5 |
+| standard-cell area at synthesis | 613,229 um2 | at most 575,000 um2 | 579,239 um2, missed by 4,239 | S10, 16b61f5 |
+| placed timing at ss, func | -0.30 ns (P4) | within 5% of the period (-0.625 ns) | 0.00 ns, no failing endpoint (worst +0.01) | P15, 16b61f5 |
+| standard cells after global placement | 63,714 (R11) | below release 1.0, under 76,000 placed | 51,463 | P15 |
+| spare cells | none | about 1% of the area | 984 cells in 82 groups, 6,464 um2 (0.99%) | P15 |
+| outline | 2,269.64 x 1,621.12 um | plan's rule, 1.4:1 | 2,254.46 x 1,610.24 um, 3,630,222 um2, 1.4001:1, 45.66% at the start | P15, scripts/measure.sh |
+| global-route overflow | 0 (G1, R8 to R11) | 0 | 51 gcells one track over, at the SRAM column edges of C and D; missed | G2, 16b61f5 |
+| scan | 8 chains | 8 chains, spares included | 8 chains of 1,404 to 1,405, 11,239 flops, shift passes | P15 |
+| power, setup and hold, sign-off | R11 | as release 1.0, power below it | not run | closure |
+
+The baseline (S3 and P5, the frozen RTL of release 1.0 with the adder map)
+met both area targets but missed placed timing by 3.33 ns, in ripple chains
+of full adders that Yosys's pre-mapping ABC pass creates (runs/synthesis.rst,
+sections 1 and 2). The flow now maps the BMU, control and scaler without
+that pass (flow/synth.tcl), and the RTL changes of runs/placement.rst,
+section 4, brought placement within the bound. The global route of that
+placement (G2) ends with 51 global-route cells one track over at the edges
+of SRAM columns C and D, against none allowed (runs/first_grt.rst, section
+3, and the row grt_overflow in signoff/pending). The RTL changes that met
+the placement bound added area, so the freeze netlist misses both area targets; the row
+area_targets in signoff/pending holds the figures. The die-area goal of the
+limits still holds release 1.0's outline, so a full sign-off of release 1.1
+would fail that goal; the row cpmd:goals:die_area_um2 holds the new
+figure until the goal moves.
+
+The spare cells are placed in groups over the logic band and the west
+strip and at each channel mouth (flow/spares.tcl), their flops on core_clk
+and the scan chains. On the release 1.0 netlist they raised the core_clk
+spread estimate at the clock tree from 0.480 to 0.612 ns (runs/spares.rst),
+against 0.8 ns at sign-off, which closure must measure at every corner.
+
+### Rebuilding release 1.0
+
+Release 1.0 is rebuilt from its commit, with the copy of the limits that it
+carries:
+
+    git checkout e219a12
+    make signoff RUN=R11
+
+Once the limits' die-area goal moves to release 1.1's outline, the lock
+check of that checkout compares against the new limits and fails, while
+every other check is judged on release 1.0's own copy.
 
 ## Layout of the repository
 
@@ -126,6 +181,7 @@ account, and signoff/pending has no row starting with 'tool:'.
 | flow/ | block configuration and flow hooks |
 | scripts/ | own checks |
 | signoff/ | sign-off configuration and the specification's limits |
+| formal/ | formal proof of mutant 90 (miter and SymbiYosys tasks) |
 | doc/ | specification, interface, design review, hand-off views, integration notes |
 | runs/ | run table and run records |
 
