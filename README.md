@@ -204,5 +204,9 @@ beside the placement, and the scan shift beside the early sign-off. On
 commit 3d38014 it passed 8 of 8 steps in 23 min 43 s here with an empty
 HOME, of which the placement took 21 min 55 s, and the landing run of
 commit 0bb093e passed in 1,187 s. On commit 115deef it passed 8 of 8 here
-in 27 min 28 s, beside a sign-off run. `make` rebuilds every result from
+in 27 min 28 s, beside a sign-off run. On commit 6b077dd, with release
+1.1's freeze netlist, it passed 8 of 8 in 20 min 40 s (1,240 s) in a clean
+clone with an empty HOME, of which the placement took 18 min 58 s; its
+placed timing was WNS 0.00 ns, TNS 0.00 ns against the bound of -0.625 ns.
+In a clone beside no lock the lock check reads N/A. `make` rebuilds every result from
 committed files (`make finish` to GDS, `make views`, `make signoff`).
