@@ -24,7 +24,7 @@ include flow/config_eco.mk
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all kit synth floorplan place first-grt cts grt route eco eco-rerun finish early check-floorplan FORCE
+.PHONY: all kit synth floorplan place first-grt cts grt route eco eco-rerun finish early check-floorplan placement-image FORCE
 .DEFAULT_GOAL := all
 
 all: finish early check-floorplan
@@ -52,7 +52,7 @@ floorplan_inputs = $(FLOW_COMMON) flow/outline.tcl flow/scan_replace.tcl flow/pi
 gp_inputs        = $(FLOW_COMMON) flow/place_pre.tcl flow/place_post.tcl flow/padding.tcl \
                    flow/capture_registers.tcl flow/scan_stitch.tcl flow/macro_buffers.tcl \
                    flow/check_constraints.tcl flow/cell_count.tcl flow/spares.tcl
-place_inputs     = $(FLOW_COMMON) flow/padding.tcl flow/spares.tcl flow/spares_check.tcl
+place_inputs     = $(FLOW_COMMON) flow/padding.tcl flow/detail_place_pre.tcl flow/spares.tcl flow/spares_check.tcl
 first-grt_inputs = $(FLOW_COMMON) flow/grt_pre.tcl flow/padding.tcl flow/first_route.tcl \
                    flow/congestion.tcl flow/congestion_image.py
 cts_inputs       = $(FLOW_COMMON) $(FLOW_CTS) flow/cts_pre.tcl flow/cts_post.tcl flow/buffer_chains.tcl \
@@ -249,6 +249,14 @@ sram-estimate: $(STAMPS)/place.done
 	CPMD_DB=$(ESTIMATE_DB) CPMD_REPORT=$(REPORTS)/sram_read_3ns.rpt \
 	CPMD_LIBS="$$(make -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk print-KIT_ESTIMATE_LIB_FILES | sed 's/^[^:]*: *//')" \
 	  openroad -no_init -exit scripts/sram_read_estimate.tcl
+
+# Picture of the placed block with the standard cells coloured by unit
+PLACEMENT_IMAGE ?= runs/placement.png
+placement-image: $(STAMPS)/place.done
+	CPMD_DB=$(RESULTS)/3_place.odb CPMD_CSV=$(WORK)/3_place_units.csv \
+	  openroad -no_init -exit scripts/placement_image.tcl
+	$(PYTHON_EXE) scripts/placement_image.py $(WORK)/3_place_units.csv $(PLACEMENT_IMAGE) \
+	  $(basename $(PLACEMENT_IMAGE))_legend.rst
 
 layout-image: $(STAMPS)/place.done
 	mkdir -p runs

@@ -122,7 +122,9 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_DENSITY          = 0.60
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/place_pre.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place_post.tcl
-export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/padding.tcl
+# Before legalization, the tie-cell padding and the cells over the SRAM
+# columns moved to the side their nets need (runs/first_grt.rst, section 4)
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/detail_place_pre.tcl
 export CPMD_LOCKUP_CELL       = sky130_fd_sc_hd__dlxtn_1
 export CPMD_RESET_PORTS       = core_rst_n axil_rst_n
 

@@ -154,13 +154,35 @@ if {$chains == 0 || $chains != [llength $scan_out]} {
 # Order: domain by domain, serpentine bands within each
 # ------------------------------------------------------------------------------
 
+# The flops in a macro channel (the SRAM capture registers) are taken out of
+# the bands and stitched as one loop per channel, down its west half and up
+# its east half, entered and left at the channel's mouth. Bands across the
+# macro rows would link flops of neighbouring channels, and each such link
+# crosses an SRAM column through its gap or under it (runs/first_grt.rst,
+# section 4).
+source $::env(CPMD_OUTLINE)
+
+proc channel_of {x y dbu} {
+  set k 0
+  foreach channel $::cpmd_channels {
+    lassign $channel x0 y0 x1 y1
+    if {$x >= round($x0 * $dbu) && $x < round($x1 * $dbu) && $y >= round($y0 * $dbu) && $y < round($y1 * $dbu)} {
+      return $k
+    }
+    incr k
+  }
+  return -1
+}
+
 set order {}
 set sizes {}
+set looped 0
 dict for {domain flops} $domains {
   lappend sizes [list $domain [llength $flops]]
 }
 foreach entry [lsort -integer -decreasing -index 1 $sizes] {
-  set flops [dict get $domains [lindex $entry 0]]
+  set domain [lindex $entry 0]
+  set flops [dict get $domains $domain]
   set ys [lmap flop $flops { lindex $flop 2 }]
   set xs [lmap flop $flops { lindex $flop 1 }]
   set area [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + $dbu) \
@@ -168,16 +190,52 @@ foreach entry [lsort -integer -decreasing -index 1 $sizes] {
   # Band height near sqrt(3 A / n) keeps the serpentine short
   set band [expr {max(10 * $dbu, sqrt(3 * $area / [llength $flops]))}]
   set base [tcl::mathfunc::min {*}$ys]
-  set keyed {}
+
+  # Each item is a flop or a channel's loop standing at the channel's mouth,
+  # with its list of members
+  set loops {}
+  set items {}
   foreach flop $flops {
-    set row [expr {int(([lindex $flop 2] - $base) / $band)}]
-    set along [expr {$row % 2 ? -[lindex $flop 1] : [lindex $flop 1]}]
-    lappend keyed [list $row $along [lindex $entry 0] {*}$flop]
+    set k [channel_of [lindex $flop 1] [lindex $flop 2] $dbu]
+    if {$k < 0} {
+      lappend items [list [lindex $flop 1] [lindex $flop 2] [list [list $domain {*}$flop]]]
+    } else {
+      dict lappend loops $k $flop
+    }
+  }
+  dict for {k members} $loops {
+    lassign [lindex $::cpmd_channels $k] x0 y0 x1 y1
+    set middle [expr {round(($x0 + $x1) / 2 * $dbu)}]
+    set down {}
+    set up {}
+    foreach flop $members {
+      if {[lindex $flop 1] < $middle} {
+        lappend down $flop
+      } else {
+        lappend up $flop
+      }
+    }
+    set loop {}
+    foreach flop [concat [lsort -integer -decreasing -index 2 [lsort -integer -index 1 $down]] \
+                         [lsort -integer -increasing -index 2 [lsort -integer -index 1 $up]]] {
+      lappend loop [list $domain {*}$flop]
+    }
+    incr looped [llength $loop]
+    lappend items [list $middle [expr {max($base, round($y1 * $dbu))}] $loop]
+  }
+
+  set keyed {}
+  foreach item $items {
+    lassign $item x y members
+    set row [expr {int(($y - $base) / $band)}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $members]
   }
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend order [lrange $item 2 end]
+    lappend order {*}[lindex $item 2]
   }
 }
+utl::info FLW 967 "$looped channel flops stitched in one loop per channel."
 
 # ------------------------------------------------------------------------------
 # Stitch
