@@ -223,9 +223,9 @@ Release 1.1 findings
 The plan of release 1.1 (area recovery with the kit's adder cells and spare
 cells for metal-only ECOs) was reviewed the same way. Its findings keep the
 numbers that the review gave them, DR-10 to DR-13, and Table 2 prefixes them
-with 1.1 to keep them apart from the rows of Table 1. Runs S3, P5, S10, P15
-and G2 are in runs/synthesis.rst, runs/placement.rst and runs/first_grt.rst, and SP4 in
-runs/spares.rst.
+with 1.1 to keep them apart from the rows of Table 1. Runs S3, P5, S10,
+P15, P16, G2 and G3 are in runs/synthesis.rst, runs/placement.rst and
+runs/first_grt.rst, and SP4 in runs/spares.rst.
 
 .. list-table:: Table 2. Findings of the release 1.1 review
    :header-rows: 1
@@ -258,7 +258,8 @@ runs/spares.rst.
      - Spare flops are created after global placement and before stitching,
        clocked by core_clk, D tied, scan enable on scan_en, and stitched.
      - Scan shift simulation over every chain and the floorplan's scan
-       checks on the placed database of P15, spares included.
+       checks on the placed databases of P15 and P16 (landing checks of
+       6b077dd and 4dd7f66), spares included.
      - closed
    * - 1.1-DR-12
      - Spreading 1% spares evenly puts about 150 cells into the macro

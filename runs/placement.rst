@@ -97,27 +97,29 @@ scripts/path_causes.tcl on the placed database.
 
 .. table:: Table 2. Placement runs of release 1.1 (detailed placement, reg to reg)
 
-   ====  ============  ==================================================  ========  ========  ======  =======
-   run   commit        RTL and synthesis                                   WNS (ns)  TNS (ns)  failing cells
-   ====  ============  ==================================================  ========  ========  ======  =======
-   P5    bc18383 (v)   frozen RTL, adder map (baseline)                    -3.33     -801      712     50,052
-   P6    1795905 (v)   BMU without the pre-mapping ABC pass                -1.52     -122      186     49,651
-   P7    8dab7f7       also control and scaler; branch select copies       -1.01     -26.7     60      49,949
-   P8    8dab7f7 (v)   as P7, scaler with the pass, 4 threads              -1.11     -69.7     137     49,658
-   P9    8dab7f7 (v)   copies declared in their generate blocks, 6 thr.    -0.96     -29.7     70      49,922
-   P10   aedf91e       arrays packed, forward BM staging packed            -0.91     -34.1     71      49,061
-   P11   aedf91e (v)   state copies decoded from a constant table          -1.30     -22.1     59      49,018
-   P12   e6ae234 (v)   alpha read a stage ahead; spare cells               -1.09     -18.5     52      50,296
-   P13   e6ae234       BMU holds its own copies (8), arrays 2-D packed     -0.69     -8.14     30      50,796
-   P14   e6ae234 (v)   BMU copies by half word, Kogge-Stone ACS sums       -0.73     -7.46     26      50,956
-   P15   16b61f5       stage-0 products with z in Booth digits (freeze)    0.00      0.00      0       51,463
-   ====  ============  ==================================================  ========  ========  ======  =======
+   ====  ============  ==================================================  ========  ========  =======  =======
+   run   commit        RTL and synthesis                                   WNS (ns)  TNS (ns)  failing  cells
+   ====  ============  ==================================================  ========  ========  =======  =======
+   P5    bc18383 (v)   frozen RTL, adder map (baseline)                    -3.33     -801      712      50,052
+   P6    1795905 (v)   BMU without the pre-mapping ABC pass                -1.52     -122      186      49,651
+   P7    8dab7f7       also control and scaler; branch select copies       -1.01     -26.7     60       49,949
+   P8    8dab7f7 (v)   as P7, scaler with the pass, 4 threads              -1.11     -69.7     137      49,658
+   P9    8dab7f7 (v)   copies declared in their generate blocks, 6 thr.    -0.96     -29.7     70       49,922
+   P10   aedf91e       arrays packed, forward BM staging packed            -0.91     -34.1     71       49,061
+   P11   aedf91e (v)   state copies decoded from a constant table          -1.30     -22.1     59       49,018
+   P12   e6ae234 (v)   alpha read a stage ahead; spare cells               -1.09     -18.5     52       50,296
+   P13   e6ae234       BMU holds its own copies (8), arrays 2-D packed     -0.69     -8.14     30       50,796
+   P14   e6ae234 (v)   BMU copies by half word, Kogge-Stone ACS sums       -0.73     -7.46     26       50,956
+   P15   16b61f5       stage-0 products with z in Booth digits (freeze)    0.00      0.00      0        51,463
+   P16   4dd7f66       freeze; channel scan loops, cells off columns       0.00      0.00      0        51,463
+   ====  ============  ==================================================  ========  ========  =======  =======
 
 Commits marked (v) ran with a variant of the named commit: P5, P6 and P8
 change only the synthesis settings, P9, P11 and P12 carry the RTL change of
 their row before it was committed, and P14 carries the forward unit's adders
 and the BMU's copies that were committed with P15. The cells column counts standard cells
-after global placement, without taps and fill.
+after global placement, without taps and fill. P16 changes only the
+placement flow (runs/first_grt.rst, section 4).
 
 P5. The worst paths start at u_ctrl/f_ring[0], which synthesis merges with
 f_par, and reach the BMU's 96 predecessor muxes through 1.9 to 2.3 ns of

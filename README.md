@@ -127,12 +127,12 @@ figures below are work in progress, each from the run named beside it
 |---|---|---|---|---|
 | cells at synthesis | 57,957 | at most 46,000 | 46,054, missed by 54 | S10, 16b61f5 |
 | standard-cell area at synthesis | 613,229 um2 | at most 575,000 um2 | 579,239 um2, missed by 4,239 | S10, 16b61f5 |
-| placed timing at ss, func | -0.30 ns (P4) | within 5% of the period (-0.625 ns) | 0.00 ns, no failing endpoint (worst +0.01) | P15, 16b61f5 |
+| placed timing at ss, func | -0.30 ns (P4) | within 5% of the period (-0.625 ns) | 0.00 ns, no failing endpoint (worst +0.01 in P15) | P15, 16b61f5; P16, 4dd7f66 |
 | standard cells after global placement | 63,714 (R11) | below release 1.0, under 76,000 placed | 51,463 | P15 |
 | spare cells | none | about 1% of the area | 984 cells in 82 groups, 6,464 um2 (0.99%) | P15 |
 | outline | 2,269.64 x 1,621.12 um | plan's rule, 1.4:1 | 2,254.46 x 1,610.24 um, 3,630,222 um2, 1.4001:1, 45.66% at the start | P15, scripts/measure.sh |
-| global-route overflow | 0 (G1, R8 to R11) | 0 | 51 gcells one track over, at the SRAM column edges of C and D; missed | G2, 16b61f5 |
-| scan | 8 chains | 8 chains, spares included | 8 chains of 1,404 to 1,405, 11,239 flops, shift passes | P15 |
+| global-route overflow | 0 (G1, R8 to R11) | 0 | 0, with 3,853,753 um of wire (G2 had 51 cells one track over) | G3, 4dd7f66 |
+| scan | 8 chains | 8 chains, spares included | 8 chains of 1,404 to 1,405, 11,239 flops, one loop per channel, shift passes | P16 |
 | power, setup and hold, sign-off | R11 | as release 1.0, power below it | not run | closure |
 
 The baseline (S3 and P5, the frozen RTL of release 1.0 with the adder map)
@@ -141,9 +141,14 @@ of full adders that Yosys's pre-mapping ABC pass creates (runs/synthesis.rst,
 sections 1 and 2). The flow now maps the BMU, control and scaler without
 that pass (flow/synth.tcl), and the RTL changes of runs/placement.rst,
 section 4, brought placement within the bound. The global route of that
-placement (G2) ends with 51 global-route cells one track over at the edges
-of SRAM columns C and D, against none allowed (runs/first_grt.rst, section
-3, and the row grt_overflow in signoff/pending). The RTL changes that met
+placement (G2) ended with 51 global-route cells one track over at the edges
+of SRAM columns C and D. Its cause was scan links between the capture
+registers of neighbouring channels and cells that the legalizer moved from
+over a column to its far side. The flow now stitches each channel's flops as
+one loop from its mouth and moves cells off the columns to the side their
+nets need before legalization, and the same netlist and outline route with
+no overflow (P16 and G3, runs/first_grt.rst, section 4, with the congestion
+map and a picture of the placement by unit). The RTL changes that met
 the placement bound added area, so the freeze netlist misses both area targets; the row
 area_targets in signoff/pending holds the figures. The die-area goal of the
 limits still holds release 1.0's outline, so a full sign-off of release 1.1
@@ -208,5 +213,9 @@ in 27 min 28 s, beside a sign-off run. On commit 6b077dd, with release
 1.1's freeze netlist, it passed 8 of 8 in 20 min 40 s (1,240 s) in a clean
 clone with an empty HOME, of which the placement took 18 min 58 s; its
 placed timing was WNS 0.00 ns, TNS 0.00 ns against the bound of -0.625 ns.
-In a clone beside no lock the lock check reads N/A. `make` rebuilds every result from
+In a clone beside no lock the lock check reads N/A. On commit 4dd7f66,
+with the channel scan loops and the cells moved off the SRAM columns, it
+passed 8 of 8 in 24 min 51 s (1,491 s) the same way, on a machine busy
+with other runs at its start, with the placement in 23 min 4 s and placed
+timing again at WNS 0.00 ns. `make` rebuilds every result from
 committed files (`make finish` to GDS, `make views`, `make signoff`).
