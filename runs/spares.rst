@@ -282,9 +282,14 @@ placement, constrained, exceptions and sdc passed and lock not applicable.
   ``4_cts.odb``. A later repair that sizes a spare flop would stop the flow
   there.
 - No metal-only ECO was tried on the spares.
-- ``make check-floorplan`` on ``3_place.odb`` fails its scan trace at chain
-  7 (71 flops on no chain). It fails the same way on the ``3_place.odb`` of
-  R11, and it passes on ``3_3_place_gp.odb``, which CI checks. The shift
-  simulation passes on ``3_place.odb``.
+- ``make check-floorplan`` on ``3_place.odb`` failed its scan trace at chain
+  7 (71 flops on no chain). It failed the same way on the ``3_place.odb`` of
+  R11, and it passed on ``3_3_place_gp.odb``, which CI checks. The shift
+  simulation passes on ``3_place.odb``. The cause was the check, not the
+  chain: the repair after global placement sizes chain 7's lockup latch from
+  dlxtn_1 to dlxtn_4, and the trace knew the latch by its exact cell name.
+  It now knows it by cell family, and on P16's ``3_place.odb`` (commit
+  4dd7f66, landing-check build) all 51 checks pass, the old trace failing
+  the same database as above.
 - The outline figures of the specification (Table 12) no longer match the
   flow, which now counts the spares.

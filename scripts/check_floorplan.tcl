@@ -744,6 +744,12 @@ proc source_port {net} {
   return ""
 }
 
+# Cell name without its drive strength: the repair after global placement
+# may size the lockup latch up (dlxtn_1 to dlxtn_4)
+proc drive_family {name} {
+  return [regsub {_[0-9]+$} $name ""]
+}
+
 # Next chain element reached from a net through buffers: a flop's SCD, a
 # lockup latch's D or a scan output
 proc successors {net} {
@@ -770,7 +776,7 @@ proc successors {net} {
       set pin  [[$iterm getMTerm] getName]
       if {$pin eq "SCD"} {
         lappend found [list flop $inst]
-      } elseif {$pin eq "D" && [[$inst getMaster] getName] eq $::env(CPMD_LOCKUP_CELL)} {
+      } elseif {$pin eq "D" && [drive_family [[$inst getMaster] getName]] eq [drive_family $::env(CPMD_LOCKUP_CELL)]} {
         lappend found [list lockup $inst]
       } elseif {[llength [signal_inputs $inst]] == 1 && [[$inst getMaster] findMTerm SCD] eq "NULL"} {
         foreach out [$inst getITerms] {
