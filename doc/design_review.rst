@@ -272,8 +272,10 @@ runs/first_grt.rst, and SP4 in runs/spares.rst.
        check fails on a copy with one spare moved into a channel (run
        SP4). The core_clk spread at every corner needs a clock tree and
        extraction: on the release 1.0 netlist with spares (SP4) the
-       clock-tree estimate rose from 0.480 to 0.612 ns.
-     - open, spread to be measured at closure
+       clock-tree estimate rose from 0.480 to 0.612 ns, and on release
+       1.1's placement (R12) it is 0.493 ns at the clock tree and 0.537 ns
+       on the routed database, both at ss on the flow's estimates.
+     - open, spread to be measured after extraction at closure
    * - 1.1-DR-13
      - Once the locked die-area goal moves to release 1.1's outline,
        release 1.0's configuration can no longer pass against the lock.

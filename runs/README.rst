@@ -89,6 +89,7 @@ typical-only SRAM views. Cells are standard cells without the macros.
    G2    16b61f5  first global route  -0.67      -8.52       n/a       51 cells    n/a     723,251      51,463   first_grt.rst
    P16   4dd7f66  detailed placement  0.00       0.00        n/a       n/a         n/a     723,251      51,463   first_grt.rst
    G3    4dd7f66  first global route  -0.59      -11.72      n/a       0           n/a     723,251      51,463   first_grt.rst
+   R12   4dd7f66  ECO stopped         +0.046     0.00        +0.15     0           0       n/a          n/a      route_r12.rst
    ====  =======  ==================  =========  ==========  ========  ==========  ======  ===========  =======  =========================
 
 Rows from X4 on belong to release 1.1. X4 is the ECO of the named commit with
@@ -101,7 +102,10 @@ placement, their area the standard-cell area after global placement, and the
 synthesis rows give the synthesized figures. G2 is the global route of P15's
 placement alone, without a clock tree. P16 places P15's netlist with the
 channel scan loops and the cells moved off the SRAM columns, and G3 routes
-it in the same way as G2 (runs/first_grt.rst, section 4).
+it in the same way as G2 (runs/first_grt.rst, section 4). R12 continues
+P16's build through the clock tree, the global route (no overflow, its
+slacks after repair in the row) and the detailed route (no violation), and
+stops in the ECO stage with DRT-1231 at an SRAM pin (runs/route_r12.rst).
 
 Runs P1 to P3 and E1 were made from variant configurations that override
 only the synthesis settings of ``flow/config.mk``. The area of the placement

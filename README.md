@@ -97,15 +97,17 @@ Open:
   incremental route (18 in R11); sign-off finds none. The cause is the
   clock tree's spacing rule on those nets, and the flow now takes it off
   the nets at turned SRAM pins (runs/macro_edges.rst, E4), checked on the
-  one-macro cases and a reroute of R11's database but not yet in a full run.
+  one-macro cases, a reroute of R11's database and the detailed route of
+  release 1.1's run R12, which ended with no violation.
 - Mutant 90 of the sign-off draw (tr_last stuck at 1) survives every bench
   test, since no port-level test can catch it. `make prove-mutant90` proves
   by k-induction that it changes no output of its unit (runs/mutants.rst,
   section 3); the sign-off draw still counts it as a survivor.
 - The slow-net split buffers of the ECO lie up to 214 um from their net's
-  midpoint on R11's database, because those midpoints lie over SRAMs; the
-  ECO now reports the distance (runs/eco.rst, section 9). Placing them on
-  the macro side toward the loads is not done.
+  midpoint on R11's database, and up to 205.7 um in release 1.1's run R12,
+  because those midpoints lie over SRAMs; the ECO now reports the distance
+  (runs/eco.rst, section 9). Placing them on the macro side toward the
+  loads is not done.
 - The netlist of release 1.0 has 57,957 cells at synthesis, 52% above the
   planned 38,000 (runs/synthesis.rst), and 72,373 placed cells with the
   buffers, diodes and taps of the flow, under the ceiling of 76,000.
@@ -133,6 +135,7 @@ figures below are work in progress, each from the run named beside it
 | outline | 2,269.64 x 1,621.12 um | plan's rule, 1.4:1 | 2,254.46 x 1,610.24 um, 3,630,222 um2, 1.4001:1, 45.66% at the start | P15, scripts/measure.sh |
 | global-route overflow | 0 (G1, R8 to R11) | 0 | 0, with 3,853,753 um of wire (G2 had 51 cells one track over) | G3, 4dd7f66 |
 | scan | 8 chains | 8 chains, spares included | 8 chains of 1,404 to 1,405, 11,239 flops, one loop per channel, shift passes | P16 |
+| clock tree, global and detailed route | R11 | as release 1.0 | setup +0.792 ns at the tree, +0.046 ns after global route, hold +0.15 ns, no overflow, no router violation; the ECO stage stops with DRT-1231 | R12, 4dd7f66 |
 | power, setup and hold, sign-off | R11 | as release 1.0, power below it | not run | closure |
 
 The baseline (S3 and P5, the frozen RTL of release 1.0 with the adder map)
@@ -159,7 +162,18 @@ The spare cells are placed in groups over the logic band and the west
 strip and at each channel mouth (flow/spares.tcl), their flops on core_clk
 and the scan chains. On the release 1.0 netlist they raised the core_clk
 spread estimate at the clock tree from 0.480 to 0.612 ns (runs/spares.rst),
-against 0.8 ns at sign-off, which closure must measure at every corner.
+against 0.8 ns at sign-off. On release 1.1's placement (run R12, commit
+4dd7f66) the estimate at the clock tree is 0.493 ns, and 0.537 ns on the
+routed database before the ECO; closure must measure it after extraction
+at every corner.
+
+Run R12 took P16's build on through the clock tree (setup +0.792 ns, hold
++0.15 ns), the global route (no overflow, +0.046 ns after repair) and the
+detailed route (no violation, none of release 1.0's three met3 markers),
+then stopped in the ECO stage: its first incremental detailed route ended
+with DRT-1231, no access point at the SRAM pin u_bm_ram1/u_macro/dout0[13]
+(runs/route_r12.rst). The cause is not found yet, and the ECO stage with
+extraction, fill and sign-off of release 1.1 belongs to closure.
 
 ### Rebuilding release 1.0
 
