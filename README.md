@@ -229,7 +229,10 @@ clone with an empty HOME, of which the placement took 18 min 58 s; its
 placed timing was WNS 0.00 ns, TNS 0.00 ns against the bound of -0.625 ns.
 In a clone beside no lock the lock check reads N/A. On commit 4dd7f66,
 with the channel scan loops and the cells moved off the SRAM columns, it
-passed 8 of 8 in 24 min 51 s (1,491 s) the same way, on a machine busy
-with other runs at its start, with the placement in 23 min 4 s and placed
-timing again at WNS 0.00 ns. `make` rebuilds every result from
+passed 8 of 8 in 24 min 51 s (1,491 s) the same way, and on commit
+96acfeb, with the floorplan check's lockup fix, in 24 min 41 s (1,481 s),
+with the placement in 22 min 29 s and placed timing again at WNS 0.00 ns.
+Every stage of that run, the unchanged synthesis included, took 10 to 40%
+longer than on 6b077dd, so the machine, not the new placement steps, set
+the difference. `make` rebuilds every result from
 committed files (`make finish` to GDS, `make views`, `make signoff`).
