@@ -232,7 +232,8 @@ with the channel scan loops and the cells moved off the SRAM columns, it
 passed 8 of 8 in 24 min 51 s (1,491 s) the same way, and on commit
 96acfeb, with the floorplan check's lockup fix, in 24 min 41 s (1,481 s),
 with the placement in 22 min 29 s and placed timing again at WNS 0.00 ns.
-Every stage of that run, the unchanged synthesis included, took 10 to 40%
-longer than on 6b077dd, so the machine, not the new placement steps, set
-the difference. `make` rebuilds every result from
+The unchanged synthesis took 1 min 55 s there against 1 min 36 s on
+6b077dd, and global placement 16 min 48 s against 13 min 58 s, while the
+detailed placement with the new hook took 1 min 17 s against 1 min 23 s,
+so the machine's speed, not the new placement steps, made the difference. `make` rebuilds every result from
 committed files (`make finish` to GDS, `make views`, `make signoff`).
