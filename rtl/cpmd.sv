@@ -201,7 +201,8 @@ module cpmd #(
     .alpha_read_enable (alpha_read_enable),
     .alpha_read_addr   (alpha_read_addr),
     .bank_free         (bank_free),
-    .llr_we            (llr_we)
+    .llr_we            (llr_we),
+    .out_valid         (m_axis_tvalid)
   );
 
   // ---------------------------------------------------------------------------

@@ -72,7 +72,8 @@ module cpmd_ctrl (
 
   // LLR buffer
   input  logic [1:0]  bank_free,
-  input  logic        llr_we
+  input  logic        llr_we,
+  input  logic        out_valid
 );
 
   // ---------------------------------------------------------------------------
@@ -457,7 +458,9 @@ module cpmd_ctrl (
     end
   end
 
-  assign busy = (pending != 7'd0) || (bank_free != 2'b11);
+  // Busy from the acceptance of a sample beat until its LLR beat has left: a beat in the input, a
+  // symbol in a slot, a reorder bank that holds LLRs, or a beat in the m_axis output register.
+  assign busy = beat_valid || (pending != 7'd0) || (bank_free != 2'b11) || out_valid;
 
   // ---------------------------------------------------------------------------
   // Ring checks
