@@ -29,3 +29,6 @@ export CPMD_ECO_ANTENNA_ROUNDS = 3
 
 # Rounds of repair on extracted parasitics after the antenna rounds
 export CPMD_ECO_EXTRACTED_ROUNDS = 2
+
+# Detailed routes of one round, each after DRT-1231 at a kept net's pin
+export CPMD_ECO_ROUTE_ATTEMPTS = 4

@@ -717,6 +717,33 @@ append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 lappend route_args -verbose 1
 
+# The incremental router can stop with DRT-1231 at a pin of a net whose
+# wires it kept, since it builds no new access point there. That net's wires
+# are destroyed too and the route is run again.
+proc eco_detailed_route {block route_args} {
+  for {set attempt 1} {$attempt <= $::env(CPMD_ECO_ROUTE_ATTEMPTS)} {incr attempt} {
+    if {![catch {eco_detailed_route $block $route_args} message]} {
+      return
+    }
+    if {![regexp {DRT-1231} $message] ||
+        ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+      error $message
+    }
+    set iterm [eco_find_iterm $block $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "ECO: no net at $pin after DRT-1231"
+    }
+    set net [$iterm getNet]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      error "ECO: DRT-1231 at $pin, whose net [$net getName] has no wires left"
+    }
+    odb::dbWire_destroy $wire
+    utl::warn FLW 993 "ECO: DRT-1231 at $pin, wires of [$net getName] destroyed, route attempt [expr {$attempt + 1}]."
+  }
+  error "ECO: detailed route still stopped after $::env(CPMD_ECO_ROUTE_ATTEMPTS) attempts"
+}
+
 # ==============================================================================
 # Before
 # ==============================================================================
@@ -793,7 +820,7 @@ eco_destroy_wires $block $cells_before $connections_before
 log_cmd global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
 
-log_cmd detailed_route {*}$route_args
+eco_detailed_route $block $route_args
 
 # ==============================================================================
 # Antenna rounds
@@ -810,7 +837,7 @@ proc eco_antenna_round {block report route_args route} {
   eco_destroy_wires $block $cells_before $connections_before
   log_cmd global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$route.rpt
-  log_cmd detailed_route {*}$route_args
+  eco_detailed_route $block $route_args
   return $counts
 }
 
@@ -863,7 +890,7 @@ while {$extracted < $::env(CPMD_ECO_EXTRACTED_ROUNDS)} {
   eco_destroy_wires $block $cells_before $connections_before
   log_cmd global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_[expr {$round + 1}].rpt
-  log_cmd detailed_route {*}$route_args
+  eco_detailed_route $block $route_args
   incr round
   set antennas [check_antennas -report_file $eco_dir/round_${round}_antenna.rpt]
   if {$antennas > 0} {

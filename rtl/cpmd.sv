@@ -305,6 +305,7 @@ module cpmd #(
 
   cpmd_bmu u_bmu (
     .clk             (bmu_clk),
+    .rst             (core_rst),
     .c               (c),
     .z0              (z0),
     .z1              (z1),
@@ -336,6 +337,7 @@ module cpmd #(
 
   cpmd_fwd u_fwd (
     .clk                (fwd_clk),
+    .rst                (core_rst),
     .c                  (c),
     .f_valid            (f_valid),
     .f_first            (f_first),
@@ -484,6 +486,7 @@ module cpmd #(
 
   cpmd_bwd_train u_bwd_train (
     .clk        (train_clk),
+    .rst        (core_rst),
     .c          (c),
     .bm_rdata   (bm_rdata),
     .tr_valid   (tr_valid),
@@ -499,6 +502,7 @@ module cpmd #(
 
   cpmd_bwd_out u_bwd_out (
     .clk          (out_clk),
+    .rst          (core_rst),
     .c            (c),
     .bm_rdata     (bm_rdata),
     .alpha_rdata  (alpha_rdata),

@@ -3,6 +3,7 @@
 // =============================================================================
 module cpmd_bmu (
   input  logic        clk,
+  input  logic        rst,
   input  logic [3:0]  c,
 
   // matched-filter outputs, position (c - 6) mod 16
@@ -647,29 +648,57 @@ module cpmd_bmu (
   // Survivor loop check
   // ---------------------------------------------------------------------------
   // Each state's rotated reference and base term must come from the slot just before the reader's.
-  logic [5:0] rot_ref_slot [2][16];
-  logic [5:0] base_slot    [2][16];
+  // The tags have no reset and this clock runs before the reset acts, so a tag counts only once it
+  // has entered the pipeline after the last reset, and an entry only once such a tag wrote it.
+`ifndef SYNTHESIS
+  logic [11:1] tag_live;
+  logic [5:0]  rot_ref_slot [2][16];
+  logic [5:0]  base_slot    [2][16];
+  logic        rot_ref_set  [2][16];
+  logic        base_set     [2][16];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      tag_live <= '0;
+      for (int p = 0; p < 2; p++) begin
+        for (int s = 0; s < 16; s++) begin
+          rot_ref_set[p][s] <= 1'b0;
+          base_set[p][s]    <= 1'b0;
+        end
+      end
+    end else begin
+      tag_live <= {tag_live[10:1], 1'b1};
+      if (tag7.valid && tag_live[7]) begin
+        rot_ref_set[~tag7.par][tag7.state] <= 1'b1;
+      end
+      if (tag11.valid && tag_live[11]) begin
+        base_set[~tag11.par][tag11.state] <= 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (tag7.valid) begin
+    if (tag7.valid && tag_live[7]) begin
       rot_ref_slot[~tag7.par][tag7.state] <= {2'd0, tag7.ring} + 6'd1;
     end
-    if (tag11.valid) begin
+    if (tag11.valid && tag_live[11]) begin
       base_slot[~tag11.par][tag11.state] <= {2'd0, tag11.ring} + 6'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (f_valid && !f_first) begin
+    if (!rst && f_valid && !f_first) begin
       for (int x = 0; x < 4; x++) begin
-        assert (rot_ref_slot[f_par][{state0[1:0], x[1:0]}][3:0] == f_ring[3:0])
+        assert (rot_ref_set[f_par][{state0[1:0], x[1:0]}]
+                && rot_ref_slot[f_par][{state0[1:0], x[1:0]}][3:0] == f_ring[3:0])
           else $error("survivor loop: reference of state %0d read before it was written", {state0[1:0], x[1:0]});
       end
     end
-    if (tag5.valid && !tag5.first) begin
-      assert (base_slot[tag5.par][winner5][3:0] == tag5.ring)
+    if (!rst && tag5.valid && tag_live[5] && !tag5.first) begin
+      assert (base_set[tag5.par][winner5] && base_slot[tag5.par][winner5][3:0] == tag5.ring)
         else $error("survivor loop: base term of state %0d read before it was written", winner5);
     end
   end
+`endif
 
 endmodule

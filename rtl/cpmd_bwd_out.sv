@@ -5,6 +5,7 @@
 
 module cpmd_bwd_out (
     input  logic         clk,
+    input  logic         rst,
     input  logic [3:0]   c,
     input  logic [159:0] bm_rdata,
     input  logic [31:0]  alpha_rdata,
@@ -362,10 +363,17 @@ module cpmd_bwd_out (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (position == 4'd15) begin
+  // This clock runs before the reset acts and the pipeline has no reset, so
+  // a reset skips a slot number, which no earlier entry or write can match.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      slot_count <= slot_count + 2;
+    end else if (position == 4'd15) begin
       slot_count <= slot_count + 1;
     end
+  end
+
+  always_ff @(posedge clk) begin
     add_slot     <= slot_count;
     compare_slot <= add_slot;
     select_slot  <= compare_slot;
@@ -375,13 +383,13 @@ module cpmd_bwd_out (
   end
 
   always @(posedge clk) begin
-    if (ou_valid && !ou_first) begin
+    if (!rst && ou_valid && !ou_first) begin
       for (int a = 0; a < 4; a++) begin
         assert (written_slot[read_copy][4*a+int'(state[3:2])] == slot_count - 1)
         else $error("cpmd_bwd_out: successor beta of state %0d not written in the previous slot", state);
       end
     end
-    if (ou_valid && ou_first && ou_init_hold) begin
+    if (!rst && ou_valid && ou_first && ou_init_hold) begin
       for (int a = 0; a < 4; a++) begin
         assert (hold_fresh[ou_hold_bank][4*a+int'(state[3:2])])
         else $error("cpmd_bwd_out: hold bank %0d read before it was written", ou_hold_bank);
@@ -389,13 +397,21 @@ module cpmd_bwd_out (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hold_we) begin
-      hold_fresh[hold_bank][hold_state] <= 1'b1;
-    end
-    if (ou_valid && ou_first && ou_init_hold && position == 4'd15) begin
-      for (int entry = 0; entry < 16; entry++) begin
-        hold_fresh[ou_hold_bank][entry] <= 1'b0;
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int entry = 0; entry < 16; entry++) begin
+          hold_fresh[bank][entry] <= 1'b0;
+        end
+      end
+    end else begin
+      if (hold_we) begin
+        hold_fresh[hold_bank][hold_state] <= 1'b1;
+      end
+      if (ou_valid && ou_first && ou_init_hold && position == 4'd15) begin
+        for (int entry = 0; entry < 16; entry++) begin
+          hold_fresh[ou_hold_bank][entry] <= 1'b0;
+        end
       end
     end
   end

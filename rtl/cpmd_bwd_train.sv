@@ -5,6 +5,7 @@
 
 module cpmd_bwd_train (
     input  logic         clk,
+    input  logic         rst,
     input  logic [3:0]   c,
     input  logic [159:0] bm_rdata,
 
@@ -196,10 +197,17 @@ module cpmd_bwd_train (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_position == 4'd15) begin
+  // This clock runs before the reset acts and the pipeline has no reset, so
+  // a reset skips a slot number, which no earlier entry or write can match.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      read_slot <= read_slot + 2;
+    end else if (read_position == 4'd15) begin
       read_slot <= read_slot + 1;
     end
+  end
+
+  always_ff @(posedge clk) begin
     add_fresh <= 1'b1;
     for (int a = 0; a < 4; a++) begin
       if (written_slot[read_copy][4*a+int'(read_state[3:2])] != read_slot - 1) begin
@@ -215,7 +223,7 @@ module cpmd_bwd_train (
   end
 
   always @(posedge clk) begin
-    if (tr_valid && !tr_first) begin
+    if (!rst && tr_valid && !tr_first) begin
       assert (add_fresh)
       else $error("cpmd_bwd_train: successor beta of state %0d not written in the previous slot", add_state);
     end

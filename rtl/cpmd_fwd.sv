@@ -3,6 +3,7 @@
 // =============================================================================
 module cpmd_fwd (
   input  logic         clk,
+  input  logic         rst,
   input  logic [3:0]   c,
 
   // forward slot descriptor, stable from c = 6 to the next c = 5
@@ -307,30 +308,53 @@ module cpmd_fwd (
   // ---------------------------------------------------------------------------
   // Alpha loop check
   // ---------------------------------------------------------------------------
-  // Each predecessor's alpha must come from the slot just before the reader's.
+  // Each predecessor's alpha must come from the slot just before the reader's. The tags have no
+  // reset and this clock runs before the reset acts, so a tag counts only once it has entered the
+  // pipeline after the last reset, and an entry only once such a tag wrote it.
+`ifndef SYNTHESIS
+  logic [4:1] tag_live;
   logic [3:0] ring1;
   logic [3:0] ring2;
   logic [3:0] ring3;
   logic [3:0] ring4;
   logic [3:0] alpha_slot [2][16];
+  logic       alpha_set  [2][16];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      tag_live <= '0;
+      for (int p = 0; p < 2; p++) begin
+        for (int s = 0; s < 16; s++) begin
+          alpha_set[p][s] <= 1'b0;
+        end
+      end
+    end else begin
+      tag_live <= {tag_live[3:1], 1'b1};
+      if (tag4.valid && tag_live[4]) begin
+        alpha_set[~tag4.par][tag4.state] <= 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     ring1 <= f_ring[3:0];
     ring2 <= ring1;
     ring3 <= ring2;
     ring4 <= ring3;
-    if (tag4.valid) begin
+    if (tag4.valid && tag_live[4]) begin
       alpha_slot[~tag4.par][tag4.state] <= ring4 + 4'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (tag1.valid && !tag1.first) begin
+    if (!rst && tag1.valid && tag_live[1] && !tag1.first) begin
       for (int x = 0; x < 4; x++) begin
-        assert (alpha_slot[tag1.par][{tag1.state[1:0], x[1:0]}] == ring1)
+        assert (alpha_set[tag1.par][{tag1.state[1:0], x[1:0]}]
+                && alpha_slot[tag1.par][{tag1.state[1:0], x[1:0]}] == ring1)
           else $error("alpha loop: alpha of state %0d read before it was written", {tag1.state[1:0], x[1:0]});
       end
     end
   end
+`endif
 
 endmodule
