@@ -165,22 +165,26 @@ The block takes one symbol every 16 cycles of ``core_clk``, which is
 5 Msym/s or 10 Mb/s at 80 MHz. The rate holds across burst boundaries. The
 first beat of the next burst may follow the beat with ``s_axis_tlast``
 directly, and no slot is lost. The LLR stream needs one beat per 32 cycles
-on average. The beats of a window leave in a group of up to 8 once the
-window is complete.
+on average, but the beats of a window leave in a group of up to 8 once the
+window is complete. When a full window is followed by a 1-symbol window,
+the full window's beats must leave its reorder bank within one symbol
+period. ``m_axis_tready`` keeps up when it is high in at least one of any
+two consecutive cycles. A sink that meets only the average rate can hold up
+the sample stream.
 
-The LLR beat of a symbol leaves at most 64 symbol slots after the slot that
-processes it, plus the output pipeline, which is about 65 symbol periods.
-This holds while the sample stream keeps pace inside a burst and
-``m_axis_tready`` keeps up with the LLR stream. After the last burst, the
+The LLR beat of a symbol is valid at most 1,072 cycles (67.0 symbol periods)
+after the edge that accepts its sample beat, as derived in the Latency
+section of the cpmd Specification. This holds while the sample stream keeps
+pace inside a burst and ``m_axis_tready`` keeps up. After the last burst, the
 block completes the pending LLRs on its own. Inside a burst a symbol slot
 starts only with a new symbol, so a gap in the sample stream inside a burst
 delays the LLRs of that burst by the length of the gap.
 
 When ``m_axis_tready`` is held low, the block stalls at the first slot in
-which a window's output must begin in a reorder bank that still holds unsent
-LLRs. ``s_axis_tready`` then falls once the input's two places are taken.
-No symbol or LLR is lost, and both streams resume when ``m_axis_tready``
-rises.
+which a window's output must begin in a reorder bank whose last beat has
+not yet been loaded into the ``m_axis`` output register. ``s_axis_tready``
+then falls once the input's two places are taken. No symbol or LLR is lost,
+and both streams resume when ``m_axis_tready`` rises.
 
 Registers
 =========
@@ -219,15 +223,22 @@ The fields act as follows:
   31, where *p* is the sample times a rotation of amplitude 127.
 * LLR_SHIFT sets the LLR to the difference of the two max-log metrics,
   shifted right arithmetically by LLR_SHIFT and saturated to -127 to 127.
-* BUSY is 1 while symbols are in process in the core or a reorder bank
-  holds LLRs that have not been sent.
+* BUSY is 1 from the acceptance of a sample beat until the LLR beat that
+  holds its LLRs has been accepted, that is while a beat waits in the input,
+  a symbol is in a slot, a reorder bank holds LLRs or a beat waits in the
+  ``m_axis`` output register.
 
-GAIN, LLR_SHIFT, H_FIRST and H_CONT are loaded into the core at the first
-symbol slot of each burst and hold for the whole burst. SYMBOLS, BURSTS and
-BUSY are read directly from the core, and a read returns their value in the
-cycle that accepts its address. SYMBOLS counts a symbol when it enters its
-slot, so it can trail the beats accepted at ``s_axis`` by the two beats
-that the input holds.
+GAIN, LLR_SHIFT, H_FIRST and H_CONT are loaded into the core at the edge at
+which the first symbol of a burst enters its slot, and they hold for the
+whole burst. That edge comes after the acceptance of the burst's first beat
+and before that of its third.
+
+SYMBOLS, BURSTS and BUSY are read directly from the core. A read returns
+them as they stand after the ``core_clk`` edge before the edge that accepts
+its address. SYMBOLS counts a symbol from the edge at which it enters its
+slot, so it can trail the beats accepted at ``s_axis`` by the two beats that
+the input holds. BURSTS counts a beat from the ``core_clk`` edge after the
+one that accepts it.
 
 AXI4-Lite behaviour
 ===================
@@ -287,6 +298,9 @@ values in the register file. A transfer that a port accepted in the cycles
 between the fall of the pin and the synchronized reset is lost with the
 reset. Both resets together act as both columns of Table 7.
 
+``axil_rst_n`` is the ARESETn of the AXI4-Lite port, and the master must be
+reset with it, because a transaction aborted by the reset gets no response.
+
 Concurrent requests
 ===================
 
@@ -303,16 +317,17 @@ completed at the edge that accepts the later of its address and data.
    accepted at the edge that completes the write       later returns the new value
    write completed before the first beat of a burst    in effect for that burst
    is presented
-   write completed while the first beat of a burst     in effect for that burst or for the next one, order free
-   waits
-   setting written in mid-burst, completed after the   in effect from the next burst, because the first symbol has
-   burst's third beat has been accepted                entered the core and loaded the settings
+   write completed from the presentation of a burst's  in effect for that burst or for the next one, order free
+   first beat until before the edge that accepts its
+   third beat
+   write completed at or after the edge that accepts   in effect from the next burst
+   the burst's third beat
    AXI4-Lite reset while the first beat of a burst     the burst uses the old values or the reset values, order free
    waits
    AXI4-Lite reset during a burst                      the burst completes with the settings that it loaded
    core reset during an AXI4-Lite transaction          the transaction completes, and the counters restart from 0
-   read of SYMBOLS or BURSTS while the count changes   the value in the cycle that accepts the address, all 32 bits
-                                                       from one cycle
+   read of SYMBOLS or BURSTS while the count changes   the value given in section 7, all 32 bits from one
+                                                       ``core_clk`` cycle
    RAM ports shared by the units                       fixed schedule, nothing visible at the ports and no stall
    first beat of a burst in the slot after the         accepted without a lost slot, and windows and metrics start
    previous burst's last beat                          afresh

@@ -407,9 +407,11 @@ A slot starts at the end of cycle 15, or in any idle cycle, by these rules:
   ``s_axis_tlast`` (or no beat was accepted since the core reset), and
   symbols remain whose LLRs are not complete.
 * Either kind starts only if, when the slot that ends is the first output
-  slot of a window, that window's reorder bank is empty. The bank's first
-  LLR is written in cycle 15 of the slot that starts, so the check leaves the
-  bank a whole slot to drain, and back-to-back 1-symbol bursts cost no slot.
+  slot of a window, that window's reorder bank is empty. A bank is empty
+  once its last beat has been loaded into the ``m_axis`` output register.
+  The bank's first LLR is written in cycle 15 of the slot that starts, so
+  the check leaves the bank a whole slot to drain, and back-to-back 1-symbol
+  bursts cost no slot.
 
 When no input follows a burst, flush slots finish it. The output recursion
 over its last window ends 48 slots after the burst's last symbol, and the
@@ -420,11 +422,23 @@ are still being completed.
 Latency
 -------
 
-The first symbol of a window waits longest. Its LLRs are written in the
-output slot *S* + 47 + *len*, and the bank leaves in the following slot. The
-latency from the slot of a symbol to its LLR beat is therefore at most 64
-slots plus the output pipeline and the beat position in the bank, about 65
-symbol periods against the limit of 100.
+The latency is counted from the edge that accepts a sample beat to the
+edge from which its LLR beat is valid, while the sample stream keeps pace
+and ``m_axis_tready`` keeps up (cpmd Interface, Throughput and latency).
+The first symbol of a full window waits longest. Its beat can be accepted
+into the input's second place one cycle after a slot starts, behind the
+symbol of the next slot, and it then waits 31 cycles for its own slot *S*.
+Its LLRs are the last of the window and are written in cycle 15 of slot
+*S* + 64, which completes the reorder bank at the end of the 65th slot from
+*S*. The bank's first beat, which holds them, is loaded into the ``m_axis``
+output register at the next edge. The bound is therefore
+
+    31 + 65 · 16 + 1 = 1,072 cycles
+
+or 67.0 symbol periods, against the limit of 100. Each later pair of
+symbols enters 32 cycles after the pair before it, while its beat is loaded
+at most 2 cycles after the beat before, and the shorter last window of a
+burst completes earlier, so no other symbol waits as long.
 
 Memories
 ========
