@@ -66,7 +66,9 @@
       "+test=index",
       "+test=core_reset",
       "+test=axil_reset",
-      "+test=reset_min"
+      "+test=reset_min",
+      "+test=busy",
+      "+test=powerup +verilator+rand+reset+2 +verilator+seed+15"
     ]
   },
   "spec": "doc/specification.rst",
