@@ -216,11 +216,12 @@ views: $(STAMPS)/finish.done
 # must follow that run in the same folder.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-.PHONY: signoff measure margin-table
+.PHONY: signoff measure margin-table sram-read
 signoff: $(STAMPS)/finish.done views
 	status=0; \
 	signoff run signoff/cpmd.toml $(SIGNOFF_FLAGS) || status=1; \
 	scripts/measure.sh --spef build/signoff/cpmd/parasitics || status=1; \
+	$(MAKE) --no-print-directory sram-read || status=1; \
 	$(MAKE) --no-print-directory margin-table || status=1; \
 	scripts/scan_shift.sh $(RESULTS)/6_final.odb || status=1; \
 	scripts/four_state.sh || status=1; \
@@ -228,6 +229,19 @@ signoff: $(STAMPS)/finish.done views
 
 measure:
 	scripts/measure.sh --spef build/signoff/cpmd/parasitics
+
+# SRAM read paths with the 3 ns read views, on the database and slow-corner
+# parasitics of the sign-off run
+SRAM_READ_LIBS ?= $$(printf 'include build/kit/kit.mk\nvalue:\n\t@echo $$(KIT_ESTIMATE_LIB_FILES)\n' | \
+  make -s --no-print-directory -f - value)
+sram-read:
+	mkdir -p build/sram_read
+	CPMD_DB=build/signoff/cpmd/layout/final.odb \
+	CPMD_SPEF=build/signoff/cpmd/parasitics/ss_100C_1v60.spef \
+	CPMD_SDC=constraints/cpmd_func.sdc CPMD_LIBS="$(SRAM_READ_LIBS)" \
+	CPMD_REPORT=build/sram_read/sram_read.rpt \
+	  openroad -no_init -exit scripts/sram_read_check.tcl 2>&1 | tee build/sram_read/sram_read.log; \
+	tail -n 1 build/sram_read/sram_read.log | grep -q '^sram read: PASS'
 
 # Stage margin lists against the failures after extraction, timed on the
 # slow-corner parasitics of the sign-off run
