@@ -53,10 +53,9 @@ left open.
      - workload, LLRs bit-exact against the reference model. RTL assertion
        that no per-state value is read in the slot that writes it. Both
        passed in all nine testbench runs (commit 33d7e70). The bench check of the sign-off of run R11 passed (13 of 13).
-       The assertions judge only tags and entries from after the last reset,
-       and run powerup starts the block from random register values: before
-       that change the alpha and survivor loop assertions fired in the first
-       slot after reset in 22 of 30 seeds, after it in none (commit 3c449ec).
+       The assertions judge only tags and entries written after the last
+       reset. Run powerup starts the block from random register values and
+       holds them from the release of both resets (commit 3c449ec).
      - closed
    * - DR-2
      - Branch metric rows and alpha words race at window boundaries. Rows 1

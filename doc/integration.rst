@@ -227,8 +227,9 @@ models, which hold no path inside the block.
                                        (0.90 early, 1.10 late)
    0.04 ns max_transition on addr0,    removed in the flow's copy of the Liberty, so    kit/README.rst,
    addr1 and wmask0                    the SDC's 0.75 ns design limit binds the pins    signoff/cpmd.toml
-   read access about 0.5 ns in         read path designed to the model's 3 ns, and      cpmd Specification,
-   Liberty, 3 ns in the model          slack through a macro is an estimate             section 6.5
+   read access about 0.5 ns in         read paths timed with 3 ns read views on the     cpmd Specification,
+   Liberty, 3 ns in the model          sign-off parasitics at ss by ``make signoff``,   section 6.5
+                                       other slack through a macro is an estimate
    power from Liberty only             5 mW each in the drop analysis                   signoff/cpmd.limits.toml
    ==================================  ===============================================  ============================
 

@@ -555,17 +555,23 @@ SRAM read timing
 ----------------
 
 Read data leave the macro after the falling edge and are registered at the
-next rising edge inside the wrapper, with no logic in front of the register.
-The macro's Liberty view is typical only and gives about 0.5 ns of access,
-while its simulation model gives 3 ns. The read path is designed to 3 ns,
-which leaves
+next rising edge by the capture registers of the wrapper. Each read pin
+drives one buffer placed beside the pin, because the SRAM outputs carry no
+diffusion for the antenna rule, and the buffer drives the capture register
+with no other logic in between. The capture registers are placed in the
+channel rows nearest their pins. The macro's Liberty view is typical only
+and gives about 0.5 ns of access, while its simulation model gives 3 ns.
+The read path is designed to 3 ns, which leaves
 
     6.25 - 0.375 - 3.0 - 0.45 = 2.425 ns
 
-of the half period, after setup uncertainty and flop setup at ss, for wire,
-skew and derate. This is the 2.4 ns of the budgets. The capture registers are placed beside the macro pins.
-Any slack through a macro rests on the typical view and is reported as an
-estimate.
+of the half period, after setup uncertainty and flop setup at ss, for the
+pin buffer, wire, skew and derate. This is the 2.4 ns of the budgets.
+``make signoff`` times every read path on the sign-off database with
+propagated clocks and the sign-off parasitics at ss_100C_1v60, using read
+views of the macros whose clock-to-``dout`` arcs are 3 ns and the SDC's 10%
+derate on them, and fails on any negative slack. Any other slack through a
+macro rests on the typical view and is reported as an estimate.
 
 Clocks, resets and modes
 ========================
@@ -847,8 +853,8 @@ to.
                    the LLR beat of that symbol
    survivor loop   8 cycles from ACS input to rotated      RTL assertion
                    reference, on every edge
-   SRAM read       3 ns after the falling edge, then       placement of the capture registers, slack at
-                   2.4 ns for wire and setup               the slow corner as an estimate
+   SRAM read       3 ns after the falling edge, then       slack at ss_100C_1v60 with 3 ns read views on
+                   2.4 ns for wire and setup               the sign-off parasitics (``make signoff``)
    clock skew      0.25 ns between the clock pins          SDC and timing sign-off
    scan            8 chains, every flop, lockup latches    shift simulation
                    at domain changes

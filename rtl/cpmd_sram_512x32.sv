@@ -67,8 +67,8 @@ module cpmd_sram_512x32 #(
   // Read capture
   // --------------------------------------------------------------------------
 
-  // Read data is valid from 3 ns after the falling edge until just after the
-  // next rising edge, so it is registered there with no logic in front.
+  // Read data is valid from 3 ns after the falling edge until just after the next
+  // rising edge, so it is registered there, with only the layout's pin buffer in front.
   always_ff @(posedge capture_clk) begin
     p0_rdata <= dout0;
   end
