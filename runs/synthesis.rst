@@ -165,6 +165,7 @@ CPMD_SYNTH_DIRECT_MODULES). The RTL changes are in runs/placement.rst.
    S8    e6ae234       alpha read a stage ahead, BMU's own copies        44,729   575,484
    S9    e6ae234 (v)   forward sums as Kogge-Stone adders, 16 copies     44,801   576,174
    S10   16b61f5       stage-0 products with z in Booth digits           46,054   579,239
+   S11   ffb0df9       BUSY covers input and output register             46,134   579,097
    ====  ============  ================================================  =======  =========
 
 Commits marked (v) ran with a variant of the named commit: S3 to S5 change
@@ -191,3 +192,10 @@ BMU's select copies (about 500 um2) and the Booth-coded stage-0 products
 (about 3,000 um2 and 1,250 cells). Mapping the forward unit without the
 pre-mapping pass would have cost 13,800 um2 (97,057 um2 for the unit). The
 misses are listed in signoff/pending as area_targets.
+
+S11 synthesizes the RTL of commit ffb0df9, which adds the output register
+and the input buffer to STATUS.BUSY (an OR of two more flags) and
+changes assertions only, to 46,134 cells and 579,097 um2. The netlist moved
+by more than that change, as between S8 and S10, and still misses both
+targets. The netlist of commit 2ec4849, whose RTL differs only in comments,
+is identical byte for byte.
