@@ -722,7 +722,7 @@ lappend route_args -verbose 1
 # are destroyed too and the route is run again.
 proc eco_detailed_route {block route_args} {
   for {set attempt 1} {$attempt <= $::env(CPMD_ECO_ROUTE_ATTEMPTS)} {incr attempt} {
-    if {![catch {eco_detailed_route $block $route_args} message]} {
+    if {![catch {log_cmd detailed_route {*}$route_args} message]} {
       return
     }
     if {![regexp {DRT-1231} $message] ||
