@@ -722,11 +722,15 @@ lappend route_args -verbose 1
 # are destroyed too and the route is run again.
 proc eco_detailed_route {block route_args} {
   for {set attempt 1} {$attempt <= $::env(CPMD_ECO_ROUTE_ATTEMPTS)} {incr attempt} {
-    if {![catch {log_cmd detailed_route {*}$route_args} message]} {
+    # The error names only its message ID, so the pin is read from the log
+    utl::teeStringBegin
+    set failed [catch {log_cmd detailed_route {*}$route_args} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
       return
     }
-    if {![regexp {DRT-1231} $message] ||
-        ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    if {$message ne "DRT-1231" ||
+        ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
       error $message
     }
     set iterm [eco_find_iterm $block $pin]
