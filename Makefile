@@ -24,7 +24,7 @@ include flow/config_eco.mk
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all kit synth floorplan place first-grt cts grt route eco eco-rerun finish early check-floorplan placement-image FORCE
+.PHONY: all kit synth floorplan place first-grt cts grt route eco eco-setup eco-rerun finish early check-floorplan placement-image FORCE
 .DEFAULT_GOAL := all
 
 all: finish early check-floorplan
@@ -63,6 +63,7 @@ grt_inputs       = $(FLOW_COMMON) $(FLOW_CTS) $(FLOW_GRT) flow/global_route.tcl 
                    flow/padding.tcl flow/margin_report.tcl
 route_inputs     = $(FLOW_COMMON) $(FLOW_CTS) $(FLOW_GRT) $(FLOW_ROUTE) flow/pin_edges.tcl
 eco_inputs       = $(FLOW_COMMON) $(FLOW_CTS) $(FLOW_GRT) $(FLOW_ROUTE) $(FLOW_ECO)
+eco-setup_inputs = $(FLOW_COMMON) $(FLOW_CTS) $(FLOW_GRT) $(FLOW_ROUTE) $(FLOW_ECO) flow/eco_setup.tcl
 finish_inputs    = $(FLOW_COMMON) $(FLOW_CTS) $(FLOW_GRT) $(FLOW_ROUTE) flow/pin_edges.tcl $(FLOW_ECO) \
                    flow/spares.tcl flow/spares_check.tcl
 
@@ -84,6 +85,7 @@ $(eval $(call hash_rule,cts,$(KIT_OUTPUTS),openroad -version))
 $(eval $(call hash_rule,grt,$(KIT_OUTPUTS),openroad -version))
 $(eval $(call hash_rule,route,$(KIT_OUTPUTS),openroad -version))
 $(eval $(call hash_rule,eco,$(KIT_OUTPUTS),openroad -version))
+$(eval $(call hash_rule,eco-setup,$(KIT_OUTPUTS),openroad -version))
 $(eval $(call hash_rule,finish,$(KIT_OUTPUTS),openroad -version; klayout -v))
 
 FORCE:
@@ -111,6 +113,7 @@ cts: $(STAMPS)/cts.done
 grt: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
 eco: $(STAMPS)/eco.done
+eco-setup: $(STAMPS)/eco-setup.done
 finish: $(STAMPS)/finish.done
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.hash $(STAMPS)/kit.done
@@ -163,9 +166,20 @@ eco-rerun:
 	rm -f $(REPORTS)/5_2_eco.rpt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	test -s $(REPORTS)/5_2_eco.rpt
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_eco.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(STAMPS)/finish.done: $(STAMPS)/finish.hash $(STAMPS)/eco.done
+# Setup closure by sizing reads the ECO's database, 5_2_eco.odb, and writes
+# 5_2_route.odb again for fill
+$(STAMPS)/eco-setup.done: $(STAMPS)/eco-setup.hash $(STAMPS)/eco.done
+	test -s $(RESULTS)/5_2_eco.odb
+	rm -f $(REPORTS)/5_2_eco_setup.rpt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_setup.tcl RUN_LOG_NAME_STEM=5_2_eco_setup
+	test -s $(REPORTS)/5_2_eco_setup.rpt
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(STAMPS)/finish.done: $(STAMPS)/finish.hash $(STAMPS)/eco-setup.done
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	test -s $(RESULTS)/6_final.odb
