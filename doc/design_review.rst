@@ -25,9 +25,9 @@ Table 1 lists each finding with its failing case, its severity, the fix or
 the reason for none, and the test or run that covers it. Testbench runs are
 given by name. Run R11 is the release run of release 1.0 (``make signoff``
 from a clean checkout of commit e219a12, runs/route_r11.rst), whose sign-off
-ran every check of the block in both modes at every corner. The state column
-says whether the finding is closed by its covering test or run, or what is
-left open.
+ran every check of the block in both modes at every corner. Run R13 is release 1.1's run from synthesis to sign-off (runs/route_r13.rst).
+The state column says whether the finding is closed by its covering test or
+run, or what is left open.
 
 .. list-table:: Table 1. Findings
    :header-rows: 1
@@ -154,8 +154,13 @@ left open.
      - The read path is designed to 3 ns, which leaves 2.4 ns for wire and
        setup, with the capture register beside the macro pins. Macro slacks
        are reported as estimates (Specification 6.5).
-     - Timing run at the slow corner with the read arcs at 3 ns. Gate-level
-       simulation with the macro's model. Slow-corner estimate run in the run records. Sign-off gatesim, with the macro model reading 3 ns after the falling edge, passed on the synthesized and final netlists of runs R1 and R6 (18 of 18 runs each). Run R11: gatesim passed (18 of 18).
+     - ``make signoff`` times every read path with 3 ns read views on the
+       sign-off database and slow-corner parasitics with propagated clocks,
+       and fails on a negative slack (runs/sram_read.rst, section 4; seen to
+       fail with 4.8 ns views). Run R13: +1.967 ns over 256 read pins, each
+       behind one pin buffer. Gate-level simulation with the macro's model,
+       reading 3 ns after the falling edge, passed on the synthesized and
+       final netlists of runs R11 (18 of 18) and R13 (22 of 22).
      - closed; SRAM arcs stay estimates from a typical-only view
    * - DR-10
      - A short last window leaves no time for the backward recursions.
@@ -277,8 +282,10 @@ runs/first_grt.rst, and SP4 in runs/spares.rst.
        extraction: on the release 1.0 netlist with spares (SP4) the
        clock-tree estimate rose from 0.480 to 0.612 ns, and on release
        1.1's placement (R12) it is 0.493 ns at the clock tree and 0.537 ns
-       on the routed database, both at ss on the flow's estimates.
-     - open, spread to be measured after extraction at closure
+       on the routed database, both at ss on the flow's estimates. Run R13,
+       after extraction (scripts/measure.sh): 0.778 ns at ss, 0.425 ns at
+       tt and 0.263 ns at ff in both modes.
+     - closed; 22 ps inside the bound at ss
    * - 1.1-DR-13
      - Once the locked die-area goal moves to release 1.1's outline,
        release 1.0's configuration can no longer pass against the lock.

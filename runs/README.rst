@@ -90,6 +90,10 @@ typical-only SRAM views. Cells are standard cells without the macros.
    P16   4dd7f66  detailed placement  0.00       0.00        n/a       n/a         n/a     723,251      51,463   first_grt.rst
    G3    4dd7f66  first global route  -0.59      -11.72      n/a       0           n/a     723,251      51,463   first_grt.rst
    R12   4dd7f66  ECO stopped         +0.046     0.00        +0.15     0           0       n/a          n/a      route_r12.rst
+   S11   ffb0df9  synthesis           n/a        n/a         n/a       n/a         n/a     579,097      46,134   synthesis.rst
+   P17   ffb0df9  detailed placement  0.00       0.00        n/a       n/a         n/a     722,697      51,406   route_r13.rst
+   R13   ffb0df9  ECO                 -0.388     -2.63       +0.150    0           0       n/a          n/a      route_r13.rst
+   R13   56204af  sign-off            +0.047     0.00        +0.150    0           0       810,758      60,138   route_r13.rst
    ====  =======  ==================  =========  ==========  ========  ==========  ======  ===========  =======  =========================
 
 Rows from X4 on belong to release 1.1. X4 is the ECO of the named commit with
@@ -106,6 +110,11 @@ it in the same way as G2 (runs/first_grt.rst, section 4). R12 continues
 P16's build through the clock tree, the global route (no overflow, its
 slacks after repair in the row) and the detailed route (no violation), and
 stops in the ECO stage with DRT-1231 at an SRAM pin (runs/route_r12.rst).
+S11, P17 and R13 are the run of release 1.1 with the STATUS.BUSY change,
+from synthesis to sign-off. Its first R13 row is the ECO stage on extracted
+parasitics, the second the setup stage that follows it and the sign-off of
+the final block, with the flow of the commit named there
+(runs/route_r13.rst).
 
 Runs P1 to P3 and E1 were made from variant configurations that override
 only the synthesis settings of ``flow/config.mk``. The area of the placement

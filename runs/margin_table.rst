@@ -296,6 +296,21 @@ section 4), whose failures were above a stage margin before routing. Runs
 R4 and X1 to X3 were not put through the table. The miss stays in
 ``signoff/pending`` under the key ``margin_table``.
 
+7b. Run R13
+-----------
+
+Run R13 (release 1.1) was judged twice. Its first sign-off followed the ECO
+stage, which had reached -0.388 ns at ss, and its table failed: 19
+endpoints failed after extraction, of which 5, 18 and 16 were missing from
+the placement, clock-tree and global-route lists. They were the sums of the
+matched-filter lanes behind the slot counter and two SRAM data pins
+(runs/route_r13.rst, section 3), which met every stage margin on the
+estimates and lost the time in the ECO's rerouted buffers and in extraction.
+After the setup stage that now follows the ECO, the sign-off of the final
+block passed the table::
+
+   margin table: PASS, run R13: each of the 0 endpoints failing after extraction was on every stage list
+
 8. Checks of the script
 -----------------------
 

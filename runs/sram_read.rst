@@ -42,3 +42,34 @@ The clock tree is not built, so the skew between the macro clock pin and the
 capture register, which this margin must also cover, is not in the figure.
 The slack rests on an arc of 3 ns taken from the model, not on a
 characterization, and is an estimate.
+
+4. Sign-off check
+-----------------
+
+Since commit 0208f0b, ``make signoff`` also runs ``make sram-read``
+(scripts/sram_read_check.tcl) on the database and the ss_100C_1v60
+parasitics of the sign-off run, with propagated clocks, the standard cells
+at ss and the 3 ns read views under the SDC's 10% derate. It times every
+SRAM output that reaches a register, fails on a negative slack, on a read
+pin without a timed path or on a read arc under 3 ns, and lists the outputs
+that the wrappers leave unread (256, each driving only the pin buffer of
+the layout). Table 1 gives its runs.
+
+.. table:: Table 1. Runs of the read-path check
+
+   ==========================================  =============  ==============  ======================
+   database and parasitics                      read views     worst slack     result
+   ==========================================  =============  ==============  ======================
+   R13 clock tree, placement estimates          3 ns           +1.404 ns       pass, 256 read pins
+   R13 clock tree, placement estimates          4.8 ns         -0.576 ns       fail, 256 failing
+   R13 first sign-off, before the setup stage   3 ns           +1.970 ns       pass, 256 read pins
+   R13 sign-off of the final block              3 ns           +1.967 ns       pass, 256 read pins
+   ==========================================  =============  ==============  ======================
+
+The second row is the check seen to fail, with copies of the read views
+whose arcs were raised to 4.8 ns. On the routed block each read pin drives
+a buf_4 beside the pin and the buffer drives the capture register, 0.21 ns
+from the macro pin to the D pin. The slack still rests on an arc of 3 ns
+taken from the model, not on a characterization, and the macro's setup and
+clock arcs stay those of the typical view.
+
