@@ -416,3 +416,17 @@ that session may also write through a stale name, which was not checked. The
 split buffers whose midpoint lies over a macro still sit at the nearest
 edge, which can be the side away from their loads, and finish, GDS and
 sign-off were not run on X4.
+
+10. Run R13: release 1.1
+------------------------
+
+In run R13 the ECO stage ran on release 1.1's routed block (runs/route_r13.rst,
+section 3). It ended with setup at -0.388 ns at ss after two rounds on
+extracted parasitics, since the buffers of its last repair routed slower than
+they were estimated. A setup stage of its own now follows it
+(``make eco-setup``, flow/eco_setup.tcl) and sizes cells and swaps pins on
+extracted parasitics without new buffers; on R13 it reached +0.047 ns in three
+rounds. Every incremental detailed route of the stage now runs again after
+DRT-1231 with the wires of the named pin's net destroyed, up to
+``CPMD_ECO_ROUTE_ATTEMPTS`` times. None of R13's routes met DRT-1231, so that
+path has run only against a stand-in router.
