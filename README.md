@@ -225,7 +225,9 @@ beside the placement, and the scan shift beside the early sign-off. On
 commit 56204af it passed 8 of 8 steps in 23 min 18 s (1,398 s) in a clean
 clone with an empty HOME, beside the sign-off of run R13, of which the
 placement took 21 min 13 s; its placed timing was WNS 0.00 ns, TNS 0.00 ns
-against the bound of -0.625 ns. In a clone beside no lock the lock check
-reads N/A. Earlier landing checks took between 20 min 40 s and 27 min 28 s
+against the bound of -0.625 ns. On commit 9abaab2, whose later changes are
+records and documents only, it passed 8 of 8 again in 27 min 34 s (1,654 s)
+the same way, with no other run on the machine. In a clone beside no lock
+the lock check reads N/A. Earlier landing checks took between 20 min 40 s and 27 min 28 s
 on this machine, as the machine's load varied. `make` rebuilds every result
 from committed files (`make finish` to GDS, `make views`, `make signoff`).
