@@ -25,7 +25,10 @@ Table 1 lists each finding with its failing case, its severity, the fix or
 the reason for none, and the test or run that covers it. Testbench runs are
 given by name. Run R11 is the release run of release 1.0 (``make signoff``
 from a clean checkout of commit e219a12, runs/route_r11.rst), whose sign-off
-ran every check of the block in both modes at every corner. Run R13 is release 1.1's run from synthesis to sign-off (runs/route_r13.rst).
+ran every check of the block in both modes at every corner. Run R14 is the
+sign-off of release 1.1 (``make signoff`` from a clean checkout of commit
+b1623e8, runs/route_r14.rst); its netlist, placement, clock tree and final
+block equal those of run R13 byte for byte (runs/route_r13.rst).
 The state column says whether the finding is closed by its covering test or
 run, or what is left open.
 
@@ -157,10 +160,10 @@ run, or what is left open.
      - ``make signoff`` times every read path with 3 ns read views on the
        sign-off database and slow-corner parasitics with propagated clocks,
        and fails on a negative slack (runs/sram_read.rst, section 4; seen to
-       fail with 4.8 ns views). Run R13: +1.967 ns over 256 read pins, each
-       behind one pin buffer. Gate-level simulation with the macro's model,
+       fail with 4.8 ns views). Runs R13 and R14: +1.967 ns over 256 read
+       pins, each behind one pin buffer. Gate-level simulation with the macro's model,
        reading 3 ns after the falling edge, passed on the synthesized and
-       final netlists of runs R11 (18 of 18) and R13 (22 of 22).
+       final netlists of runs R11 (18 of 18), R13 and R14 (22 of 22).
      - closed; SRAM arcs stay estimates from a typical-only view
    * - DR-10
      - A short last window leaves no time for the backward recursions.
@@ -282,9 +285,9 @@ runs/first_grt.rst, and SP4 in runs/spares.rst.
        extraction: on the release 1.0 netlist with spares (SP4) the
        clock-tree estimate rose from 0.480 to 0.612 ns, and on release
        1.1's placement (R12) it is 0.493 ns at the clock tree and 0.537 ns
-       on the routed database, both at ss on the flow's estimates. Run R13,
-       after extraction (scripts/measure.sh): 0.778 ns at ss, 0.425 ns at
-       tt and 0.263 ns at ff in both modes.
+       on the routed database, both at ss on the flow's estimates. Runs R13
+       and R14, after extraction (scripts/measure.sh): 0.778 ns at ss,
+       0.425 ns at tt and 0.263 ns at ff in both modes.
      - closed; 22 ps inside the bound at ss
    * - 1.1-DR-13
      - Once the locked die-area goal moves to release 1.1's outline,
@@ -292,10 +295,11 @@ runs/first_grt.rst, and SP4 in runs/spares.rst.
      - medium
      - Not changed. The limits follow the current release, and release 1.0
        is rebuilt from its commit with the copy of the limits it carries.
-     - README instructions to rebuild release 1.0. The run record of
-       release 1.1 against the moved goal follows at closure; until the goal
-       moves, signoff/pending holds the new die area.
-     - open until the goal moves
+     - README instructions to rebuild release 1.0. The locked goal is
+       release 1.1's outline (3,628,000 to 3,632,000 um2), and run R14
+       signs off release 1.1 against it: die area 3.6302e6 um2, SIGNOFF
+       PASS, and SIGNOFF PASS under the release bars.
+     - closed
 
 Checked without a fault
 =======================

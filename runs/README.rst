@@ -94,6 +94,8 @@ typical-only SRAM views. Cells are standard cells without the macros.
    P17   ffb0df9  detailed placement  0.00       0.00        n/a       n/a         n/a     722,697      51,406   route_r13.rst
    R13   ffb0df9  ECO                 -0.388     -2.63       +0.150    0           0       n/a          n/a      route_r13.rst
    R13   56204af  sign-off            +0.047     0.00        +0.150    0           0       810,758      60,138   route_r13.rst
+   R14   b1623e8  GDS, full sign-off  +0.047     0.00        +0.150    0           0       810,758      60,138   route_r14.rst
+   R14   b1623e8  release bars        +0.047     0.00        +0.150    0           0       810,758      60,138   route_r14.rst
    ====  =======  ==================  =========  ==========  ========  ==========  ======  ===========  =======  =========================
 
 Rows from X4 on belong to release 1.1. X4 is the ECO of the named commit with
@@ -114,7 +116,10 @@ S11, P17 and R13 are the run of release 1.1 with the STATUS.BUSY change,
 from synthesis to sign-off. Its first R13 row is the ECO stage on extracted
 parasitics, the second the setup stage that follows it and the sign-off of
 the final block, with the flow of the commit named there
-(runs/route_r13.rst).
+(runs/route_r13.rst). R14 is ``make signoff`` from a clean clone of
+b1623e8, the sign-off of release 1.1, followed by its release bars; its
+netlist, placement, clock tree and final block equal R13's byte for byte
+(runs/route_r14.rst).
 
 Runs P1 to P3 and E1 were made from variant configurations that override
 only the synthesis settings of ``flow/config.mk``. The area of the placement
