@@ -26,8 +26,10 @@ the reason for none, and the test or run that covers it. Testbench runs are
 given by name. Run R11 is the release run of release 1.0 (``make signoff``
 from a clean checkout of commit e219a12, runs/route_r11.rst), whose sign-off
 ran every check of the block in both modes at every corner. Run R14 is the
-sign-off of release 1.1 (``make signoff`` from a clean checkout of commit
-b1623e8, runs/route_r14.rst); its netlist, placement, clock tree and final
+hand-off layout of release 1.1 (``make signoff`` from a clean checkout of
+commit b1623e8, runs/route_r14.rst), which passes the sign-off command and
+its release bars; release 1.1 is not signed off, because the misses listed
+in signoff/pending stand. R14's netlist, placement, clock tree and final
 block equal those of run R13 byte for byte (runs/route_r13.rst).
 The state column says whether the finding is closed by its covering test or
 run, or what is left open.
@@ -215,7 +217,7 @@ run, or what is left open.
      - The clock pins must be within 0.25 ns of each other, and the SDC adds
        this to the setup and hold uncertainty between the clocks in both
        directions (Specification 7.1).
-     - SDC and timing sign-off. In both mode SDCs. The early sign-off passes; timing sign-off of run R6: sdc and constrained pass, and setup (+0.137 ns at ss) and hold (+0.083 ns at ff) are met in both modes at every corner. Inside the block, scripts/measure.sh holds the axil_clk tree within 0.25 ns of the core_clk mean at every corner and mode: run R6 missed it (-0.454 ns at ss); the clock structure of run R8 balances axil_clk to the mean of every core_clk sink (+0.06 ns at ss at the clock-tree stage, estimate). Run R9 is signed off: setup +0.0017 ns at ss and hold +0.148 ns at ff in both modes at every corner, and axil_clk within -0.190 ns of the core_clk mean at ss (scripts/measure.sh, extracted). Run R11, the release run: setup +0.0276 ns at ss and hold +0.150 ns at ff in both modes at every corner, and axil_clk -0.190 ns against the core_clk mean at ss (runs/route_r11.rst).
+     - SDC and timing sign-off. In both mode SDCs. The early sign-off passes; timing sign-off of run R6: sdc and constrained pass, and setup (+0.137 ns at ss) and hold (+0.083 ns at ff) are met in both modes at every corner. Inside the block, scripts/measure.sh holds the axil_clk tree within 0.25 ns of the core_clk mean at every corner and mode: run R6 missed it (-0.454 ns at ss); the clock structure of run R8 balances axil_clk to the mean of every core_clk sink (+0.06 ns at ss at the clock-tree stage, estimate). Run R9 passes the sign-off command: setup +0.0017 ns at ss and hold +0.148 ns at ff in both modes at every corner, and axil_clk within -0.190 ns of the core_clk mean at ss (scripts/measure.sh, extracted). Run R11, the release run: setup +0.0276 ns at ss and hold +0.150 ns at ff in both modes at every corner, and axil_clk -0.190 ns against the core_clk mean at ss (runs/route_r11.rst).
      - closed
    * - DR-15
      - The rule that sets LANES to come nearest 38,000 cells picks 7,
@@ -296,9 +298,11 @@ runs/first_grt.rst, and SP4 in runs/spares.rst.
      - Not changed. The limits follow the current release, and release 1.0
        is rebuilt from its commit with the copy of the limits it carries.
      - README instructions to rebuild release 1.0. The locked goal is
-       release 1.1's outline (3,628,000 to 3,632,000 um2), and run R14
-       signs off release 1.1 against it: die area 3.6302e6 um2, SIGNOFF
-       PASS, and SIGNOFF PASS under the release bars.
+       release 1.1's outline (3,628,000 to 3,632,000 um2), and release
+       1.1 passes the sign-off command against it in run R14: die area
+       3.6302e6 um2, SIGNOFF PASS, and SIGNOFF PASS under the release
+       bars. Release 1.1 is not signed off, because the misses of
+       signoff/pending stand (README, Open).
      - closed
 
 Checked without a fault

@@ -138,7 +138,7 @@ The models have the following limits, which the integrator must allow for:
   hold arc. The 2.5 ns bound on each reset path is not in the model.
 - No power, leakage or output capacitance limit is stated.
 - Register-to-register and SRAM paths inside the block are not modeled. They
-  are signed off with the block.
+  are timed by the block's own sign-off.
 
 Parasitics
 ==========
@@ -200,31 +200,35 @@ port budget is a plain number with the register clock pin that it counts from
 (``-reference_pin``). Table 5 gives those pins, which are the same in both
 modes.
 
-.. table:: Table 5. Reference pins of the port budgets, run R8
+.. table:: Table 5. Reference pins of the port budgets, run R14
 
-   ========  =====================================  =============================
-   Clock     Reference pin                          Ports
-   ========  =====================================  =============================
-   core_clk  ``u_bmu/ref_q6[2]$_DFF_P_/CLK``        sample and LLR streams, scan
-   axil_clk  ``u_regs.h_first$_SDFFE_PN0P_/CLK``    AXI4-Lite
-   ========  =====================================  =============================
+   ========  ===============================================  =============================
+   Clock     Reference pin                                    Ports
+   ========  ===============================================  =============================
+   core_clk  ``u_bwd_out/hold[3][4]$_DFFE_PP_/CLK``           sample and LLR streams, scan
+   axil_clk  ``u_regs.s_axil_rdata[11]$_SDFFCE_PN0P_/CLK``    AXI4-Lite
+   ========  ===============================================  =============================
 
 Each pin is the register whose clock arrival lies nearest the mean of its
 clock at the typical corner with extracted parasitics. Sign-off chooses the
-pin afresh at each corner, while the delivered files name one. On R8 the
-named pins lie within 1.7 ps of the mean at every corner, so a port path at
-the slow or fast corner is timed within about that much of sign-off. Table 6
-gives the arrival at each pin less the mean, measured once with the sign-off
-helper on R8's SPEF of each corner. The step itself does not measure it.
+pin afresh at each corner, while the delivered files name one. In R14 the
+named ``core_clk`` pin lies 12.2 ps after the mean at the slow corner and
+2.5 ps before it at the fast corner, and the ``axil_clk`` pin within 0.3 ps
+at every corner, so a port path at the slow or fast corner is timed within
+about that much of sign-off. Table 6 gives the arrival at each pin less the
+mean, as the sign-off helper measures both, from
+``scripts/refpin_offset.tcl`` on R14's final database with the SPEF of each
+corner from R14's views and ``constraints/cpmd_func.sdc``. The step itself
+does not measure it.
 
-.. table:: Table 6. Reference pin arrival against the mean, run R8 (ps)
+.. table:: Table 6. Reference pin arrival against the mean, run R14 (ps)
 
    ==============  ================  ================
    Corner          core_clk          axil_clk
    ==============  ================  ================
-   ss_100C_1v60    -1.7              +1.7
-   tt_025C_1v80    0.0               +0.7
-   ff_n40C_1v95    +1.1              +0.4
+   ss_100C_1v60    +12.2             -0.3
+   tt_025C_1v80    0.0               0.0
+   ff_n40C_1v95    -2.5              +0.2
    ==============  ================  ================
 
 The timer writes the constraints in its own form. The clock uncertainty
@@ -259,39 +263,38 @@ holds the following, all as printed by the timer:
   four decimals
 
 The summaries are kept as ``logs/sdc_<mode>.original.txt`` and
-``logs/sdc_<mode>.written.txt``. Run R8's final database, with
-cpmd_typical.spef from R8's own views, gave Table 7 with
-``scripts/views.sh -o OUT -s "sdc manifest" 6_final.odb``. Both summaries
-were equal in both modes (58,038 lines in func and 58,016 in shift). The step
-took 117 s.
+``logs/sdc_<mode>.written.txt``. In run R14 the step gave Table 7, with both
+summaries equal in both modes (58,874 lines in func and 58,852 in shift).
 
-.. table:: Table 7. Timing of the written constraints, run R8, typical corner
+.. table:: Table 7. Timing of the written constraints, run R14, typical corner
 
    ======================  =========  ===========  ==========  ===========
    Path group              func       func slack   shift       shift slack
                            endpoints  (ns)         endpoints   (ns)
    ======================  =========  ===========  ==========  ===========
-   setup, path delay       2          2.1198       2           2.1198
-   setup, axil_clk         229        3.5512       229         17.3012
-   setup, core_clk         28,665     3.7517       28,654      18.8720
-   hold, axil_clk          229        0.2839       229         0.2839
-   hold, core_clk          28,665     0.2492       28,654      0.2492
+   setup, path delay       2          1.9994       2           1.9994
+   setup, axil_clk         229        4.6159       229         18.3659
+   setup, core_clk         29,083     3.6486       29,072      18.9205
+   hold, axil_clk          229        0.2927       229         0.2927
+   hold, core_clk          29,083     0.2641       29,072      0.2641
    ======================  =========  ===========  ==========  ===========
 
 The total negative slack was 0 for setup and hold, and check_setup reported
-nothing, in both modes. Standalone OpenSTA, reading R8's cpmd.v with the same
-SPEF and each written file, printed the same worst slack for every path group.
+nothing, in both modes. A read of each written file in standalone OpenSTA
+with the block's cpmd.v and SPEF was made on run R8's views only, where it
+printed the same worst slack for every path group as the step; it is not
+part of the step and was not repeated on R14.
 
-The step was run again on the final database of run R9, the signed-off run,
-with cpmd_typical.spef from R9's own views (``scripts/views.sh -s sdc`` of
-commit 7bb1bb4). It passed, with the summaries equal over 58,037 lines in
-mode func and 58,015 in mode shift. There the ``core_clk`` budgets count
-from ``u_bwd_out/beta[25][2]$_DFFE_PP_/CLK`` and the ``axil_clk`` budgets
-from ``u_regs.h_first$_SDFFE_PN0P_/CLK``. R9's full set of views was written
-by the SDC step of its own commit, which copied the mode files.
+The comparison is made line by line, so it depends on the order in which the
+timer lists endpoints of nearly equal slack. Endpoints whose slacks lie
+within about 0.1 ps of each other can come out in another order in the fresh
+session, and the step then fails although every slack is the same: R14's
+first ``make signoff`` stopped there on two endpoints of 11.5415 and
+11.5414 ns (``runs/route_r14.rst``, section 3).
 
-The check was shown to fail on two altered copies of the written functional
-file, each read by ``scripts/views_sdc.tcl`` with the step's settings. With ``source /opt/signoff/sdc.tcl`` as its first line, the copy failed
+The check was shown to fail on two altered copies of run R8's written
+functional file, each read by ``scripts/views_sdc.tcl`` with the step's
+settings. With ``source /opt/signoff/sdc.tcl`` as its first line, the copy failed
 the first test at line 1. With the maximum input delay of
 ``s_axis_tdata[3]`` lowered from 4.5 to 4.4 ns, it failed the second at the
 port's line::
@@ -303,34 +306,70 @@ The endpoint counts and the worst slack of every path group were unchanged in
 that case, because the port's path is not the worst of core_clk. The port
 and endpoint slacks are in the summary for this reason.
 
-Views of Release 1.0
+Views of Release 1.1
 ====================
 
-The views of release 1.0 are those that ``make signoff`` wrote in run R11,
-the release run, in a clean checkout of commit e219a12
-(``runs/route_r11.rst``), from its ``6_final.odb`` (SHA-256
-``f5b97811d987...``, in ``cpmd.manifest``). Every step passed. The written
-SDCs timed as the originals over 58,038 summary lines in mode func and
-58,016 in mode shift, as the step counts them, with the ``core_clk`` budgets
-counted from ``u_bwd_out/beta[25][2]$_DFFE_PP_/CLK`` and the ``axil_clk``
-budgets from ``u_regs.h_first$_SDFFE_PN0P_/CLK``. Table 9 gives each step's
-time from ``logs/times.txt``, beside the release-bar sign-off run.
+The views of release 1.1 are those that ``make signoff`` wrote in run R14,
+the hand-off layout, in a clean clone of commit b1623e8
+(``runs/route_r14.rst``), from its ``6_final.odb`` (SHA-256
+``7dd3caa3b72c5d9b...``, in ``cpmd.manifest``). They come from the second
+``make signoff`` in that clone, whose views step ran on the databases of
+the first; the first stopped in the sdc step on the order of two endpoints
+(section 7). Every step passed. The figures below are read from the logs
+in ``build/views/logs`` of that run.
 
-.. table:: Table 9. View steps of run R11
+- gds: 250 masters and 241,818 instances, as in the database.
+- lef: 192 pins on a die of 2,254.46 x 1,610.24 um, 76 inputs with gate
+  area, obstructions on li1, met1 to met4, nwell and pwell from 5.11 um
+  above the south edge to the north edge; 83 met5 shapes of VPWR and 76 of
+  VGND from the grid are pins, beside the strap ends at the die edges.
+- netlist: 60,146 instances in each netlist (the 60,138 placed standard
+  cells and the eight SRAMs), with the fill and tap cells left out; both
+  link in standalone OpenSTA.
+- spef: 61,340 nets written at each corner, every routed net with a load.
+- lib: 155 ports with arcs at each corner; the widest clock-to-output
+  spread is 0.478 ns at the slow corner, 0.230 ns at the typical and
+  0.138 ns at the fast, each on ``s_axil_rvalid``.
+- sdc: the reference pins of Table 5 and the timing of Table 7.
+
+Table 9 gives the manifest and Table 10 each step's time from
+``logs/times.txt``.
+
+.. table:: Table 9. Manifest of run R14's views
+
+   ==================  ============  ======================
+   File                Bytes         SHA-256 (first 16)
+   ==================  ============  ======================
+   cpmd.gds            113,084,878   e6e7b674df24c9fa
+   cpmd.lef            75,476        5b9f02a6fdcfea85
+   cpmd.v              10,744,457    9f29d1bf70998869
+   cpmd_pg.v           14,713,899    cc8b92d07aa66579
+   cpmd_slow.spef      78,765,152    8e4fe7b15bce1e05
+   cpmd_slow.lib       136,125       c1fda8600e7bc819
+   cpmd_typical.spef   77,958,228    58e87e0970756e5b
+   cpmd_typical.lib    136,132       915cb63a134ded84
+   cpmd_fast.spef      77,329,983    0a8085d73de6b422
+   cpmd_fast.lib       136,125       f27121ec936761c6
+   cpmd_func.sdc       93,580        79162c546676dae5
+   cpmd_shift.sdc      93,596        43aeb59daf942d5d
+   ==================  ============  ======================
+
+.. table:: Table 10. View steps of run R14
 
    ========  ============  ========  ============  ========  ============
    Step      Seconds       Step      Seconds       Step      Seconds
    ========  ============  ========  ============  ========  ============
-   gds       8             spef      39, 43, 48    sdc       115
-   lef       11            lib       37, 35, 36    manifest  1
-   netlist   7
+   gds       10            spef      50, 52, 46    sdc       146
+   lef       13            lib       43, 42, 39    manifest  1
+   netlist   9
    ========  ============  ========  ============  ========  ============
 
 The SPEF and Liberty times are for the slow, typical and fast corners. The
 views themselves are build results and are not committed; ``make views`` on
-a checkout of e219a12 after ``make finish`` writes them again, and the flow
-repeats its databases exactly (R10 repeated R9, and R11 repeated the ECO database of run X3).
-The reference-pin offsets of Table 6 were measured on R8 only.
+a checkout of b1623e8 after ``make finish`` writes them again.
+
+Release 1.0's views are those of its release run R11, from commit e219a12
+(``runs/route_r11.rst``).
 
 Checks
 ======

@@ -117,7 +117,8 @@ from synthesis to sign-off. Its first R13 row is the ECO stage on extracted
 parasitics, the second the setup stage that follows it and the sign-off of
 the final block, with the flow of the commit named there
 (runs/route_r13.rst). R14 is ``make signoff`` from a clean clone of
-b1623e8, the sign-off of release 1.1, followed by its release bars; its
+b1623e8, the hand-off layout of release 1.1, followed by its release
+bars; its
 netlist, placement, clock tree and final block equal R13's byte for byte
 (runs/route_r14.rst).
 
@@ -138,7 +139,7 @@ markers of the router's report). X2 is the
 ECO of commit a240e0a run on a copy of R8's routed database, then taken to
 GDS and a full sign-off, which passed every check but record. R9 is a clean
 checkout of the same commit, whose databases up to the detailed route equal
-R8's, and it was the first signed-off run. R10 is a clean checkout of
+R8's, and it was the first run to give SIGNOFF PASS. R10 is a clean checkout of
 0bb093e, whose databases all equal R9's. X3 is the ECO of commit e219a12
 (two rounds on extracted parasitics) on a copy of R9's routed database, at
 6 threads; its router markers are the same three counted in each of six

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. route_r14.rst  Run R14: sign-off of release 1.1 from one commit
+.. route_r14.rst  Run R14: release 1.1 from one commit to the hand-off layout
 .. ============================================================================
 
 Run R14

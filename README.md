@@ -19,8 +19,8 @@ placed database is P17's, byte for byte.
 ## Targets and measured results
 
 The table gives each target of the specification against its figure in run
-R14, the sign-off of release 1.1 from one commit (section Status), and
-names the run where another run gave it. Runs are listed in
+R14, the hand-off layout of release 1.1 (section Status), and names the
+run where another run gave it. Runs are listed in
 runs/README.rst.
 
 | target | specification | measured | source |
@@ -54,18 +54,22 @@ runs/README.rst.
 
 ## Status
 
-Release 1.1 is commit b1623e8. It is signed off in run R14, which is the
-block's hand-off layout. R14 is `make signoff RUN=R14 SIGNOFF_FLAGS=--record` in a clean
-clone of commit b1623e8 at 8 threads, from synthesis through the ECO and
+Release 1.1 is commit b1623e8. It passes the sign-off command and its
+release bars in run R14, which is the block's hand-off layout, and it is
+not signed off, because the misses of signoff/pending stand: the area
+targets, the RC correlation and the margin table (Open, below). R14 is
+`make signoff RUN=R14 SIGNOFF_FLAGS=--record` in a clean clone of commit
+b1623e8 at 8 threads, from synthesis through the ECO and
 setup stages to GDS, the hand-off views, the sign-off command and the
 block's own scripts, followed by `signoff run --release` on the same build
-(runs/route_r14.rst). The sign-off gave SIGNOFF PASS with 28 checks passed
+(runs/route_r14.rst). The sign-off command gave SIGNOFF PASS with 28 checks passed
 and the release bars SIGNOFF PASS with 29; the measurement, the SRAM read
 check, the margin table, the scan shift and the four-state check passed.
 The first `make signoff` stopped in the hand-off views (Open, below); the
 second, in the same clone with every stage up to the GDS done, ran the
 views, the sign-off and the scripts. Later commits change records and
-documents only.
+documents, and add scripts/refpin_offset.tcl, a measurement for the
+hand-off views' documentation that no build step runs.
 
 Besides the area recovery and the spare cells (section Release 1.1),
 release 1.1 carries these changes against release 1.0:
@@ -134,9 +138,6 @@ Open:
   with the same slacks: R14's first `make signoff` stopped there on two
   endpoints 0.1 ps apart (runs/route_r14.rst, section 3). The comparison
   was not changed.
-- The integration notes (doc/integration.rst) and the view records
-  (doc/views.rst) give the figures of release 1.0's run R11; they were not
-  regenerated from R14.
 - The SRAM pin buffers are also placed on the 256 SRAM outputs that the
   wrappers leave unread, where each drives nothing.
 - Mutant 90 of the sign-off draw (tr_last stuck at 1) survives every bench
