@@ -235,13 +235,14 @@ placed-timing bound, `signoff run --early` on the placed database, the
 Icarus four-state check, the floorplan check and the scan shift simulation
 on the placed database. The function checks and the four-state check run
 beside the placement, and the scan shift beside the early sign-off. On
-commit b1623e8, whose later changes are records and documents only, it
-passed 8 of 8 steps in 27 min 38 s (1,658 s) in a clean clone with an empty
+commit b1623e8, whose later changes are records, documents and a
+measurement script that no step runs, it passed 8 of 8 steps in 27 min 38 s (1,658 s) in a clean clone with an empty
 HOME, beside the first 28 minutes of run R14, of which the placement took
 25 min 10 s; its placed timing was WNS 0.00 ns, TNS 0.00 ns against the
 bound of -0.625 ns. On commit 6a12a1f, which adds run R14's records, it
 passed 8 of 8 again in 24 min 28 s (1,468 s) the same way, with no other
-run on the machine. In a clone beside no lock the lock check reads N/A.
+run on the machine, and on commit 4a5f2fa, which gives the documents run
+R14's figures, in 31 min 16 s (1,876 s), also alone. In a clone beside no lock the lock check reads N/A.
 Earlier landing checks took between 20 min 40 s and 27 min 34 s on this
 machine, as the machine's load varied. `make` rebuilds every result
 from committed files (`make finish` to GDS, `make views`, `make signoff`).
